@@ -1,0 +1,391 @@
+Interface of vperm
+==================
+
+The unit ``vperm`` performs register gathers. A source group of one to
+sixty-four 512-bit beats (up to eight 4,096-bit registers) is loaded on the
+source bus. A stream of index beats then arrives on the index bus, and for
+every index beat one result beat leaves on the result bus. Each destination
+element of a result beat is the source element that the corresponding index
+names, or zero when the index reaches the group's element count.
+
+This page gives everything that can be seen at the ports and in the
+registers. It is written so that a testbench can be built from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Main clock, 900 MHz (1.111 ns). Every port except the register port
+       is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk`` domain, active low, asynchronous assertion.
+   * - ``cfg_clk``
+     - in
+     - Register port clock, 100 MHz, asynchronous to ``clk``.
+   * - ``cfg_rst_n``
+     - in
+     - Reset of the ``cfg_clk`` domain, active low, asynchronous assertion.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[8:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 7 are on ``clk``, chain 8 on
+       ``cfg_clk``.
+   * - ``scan_out[8:0]``
+     - out
+     - Scan chain outputs. Low in the RTL; the chains are stitched in the
+       layout.
+
+Each reset is released through a two-stage synchronizer in its own domain.
+The logic of a domain leaves reset on the second or third rising edge of
+its clock after the reset input rises. ``rst_n`` must be held low for at
+least three ``cfg_clk`` periods (30 ns) while ``cfg_clk`` runs, so that the
+register port front end sees the reset of the ``clk`` domain. ``cfg_rst_n``
+must be held low for at least two ``cfg_clk`` periods.
+
+Source bus
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``src_valid``
+     - in
+     - A source beat is offered.
+   * - ``src_ready``
+     - out
+     - The unit takes the beat. A beat is accepted on a rising edge of
+       ``clk`` where ``src_valid`` and ``src_ready`` are both high.
+   * - ``src_last``
+     - in
+     - The beat is the last one of its group.
+   * - ``src_data[511:0]``
+     - in
+     - Beat ``k`` of a group holds group bytes ``64k`` to ``64k+63``. Byte
+       ``b`` of the group is ``src_data[8*(b%64)+7 : 8*(b%64)]`` of beat
+       ``b/64``.
+
+A group is the run of beats up to and including a beat with ``src_last``
+high, or its 64th beat, whichever comes first. When the 64th beat arrives
+without ``src_last``, the group is closed all the same, ``STATUS.no_last``
+is set, and the next beat starts a new group. The group's beat count
+``beats`` (1 to 64) is the number of beats accepted.
+
+The unit holds two groups, in two halves. Groups are loaded into the halves
+alternately and read in the order in which they were loaded. ``src_ready``
+is high while the half that the next group goes into is empty or still
+loading. When both halves hold groups that have not yet been released,
+``src_ready`` stays low until the older group is released (see "Group
+release"). ``src_ready`` may also be low in other cycles; the source must
+hold the beat until it is taken. When the unit is not stalled by a full
+half, ``src_ready`` stays high through a whole group, so that a 64-beat
+group loads in 64 cycles.
+
+Index bus
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``idx_valid``
+     - in
+     - An index beat is offered.
+   * - ``idx_ready``
+     - out
+     - The unit takes the beat, on a rising edge where ``idx_valid`` and
+       ``idx_ready`` are both high.
+   * - ``idx_last``
+     - in
+     - The beat is the last index beat of its gather.
+   * - ``idx_sew[1:0]``
+     - in
+     - Element width of this beat: 0, 1, 2, 3 for 8, 16, 32, 64 bits
+       (``SEW``).
+   * - ``idx_gen``
+     - in
+     - The beat carries a generated index (base and stride). The base
+       revision refuses such a beat (see "Refused beats").
+   * - ``idx_data[511:0]``
+     - in
+     - ``512/SEW`` unsigned indices. Index ``e`` is
+       ``idx_data[SEW*e+SEW-1 : SEW*e]``.
+
+A gather is the run of index beats up to and including a beat with
+``idx_last`` high. It reads the oldest group that has not been released.
+Every beat of a gather gives one result beat. ``SEW`` is taken from each
+beat on its own, so the beats of one gather may have different widths.
+
+``idx_ready`` is low until the group that the gather reads has been loaded
+completely. An index stream that arrives before its group waits. The
+earliest index beat of a gather is accepted on the first rising edge after
+the one that accepts its group's last source beat. ``idx_ready`` also falls
+while the slices' index queues are full (after bank conflicts), and in other
+cycles the index source must hold its beat until it is taken.
+
+Result bus
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``res_valid``
+     - out
+     - A result beat is presented. The write port always accepts it; there
+       is no ready.
+   * - ``res_last``
+     - out
+     - Copy of ``idx_last`` of the index beat.
+   * - ``res_data[511:0]``
+     - out
+     - The result beat.
+
+Result beats leave in the order in which their index beats were accepted,
+one for each index beat. For an index beat of width ``SEW`` with index
+``i`` at element position ``e``, bytes ``e*SEW/8`` to ``e*SEW/8+SEW/8-1``
+of the result beat are:
+
+* group bytes ``i*SEW/8`` to ``i*SEW/8+SEW/8-1``, in the same order, when
+  ``i*SEW/8 < beats*64`` (the element is in range), computed without
+  overflow for every 64-bit index;
+* zero otherwise.
+
+For example, with a group of 3 beats (192 bytes) and ``SEW`` = 16, index 95
+returns group bytes 190 and 191, and index 96 returns zero.
+
+Timing of results
+-----------------
+
+Without bank conflicts, the result of an index beat accepted on edge ``E``
+is presented after edge ``E+8`` (``res_valid`` high in the cycle that
+follows that edge). The specification allows nine cycles. This holds for
+every beat, the first beat of a gather that starts right after its group
+included.
+
+Inside a slice, lanes that need different words of one memory bank conflict
+and are served over several cycles (replay, see below). A conflict delays
+that beat and every later one, and never changes a result.
+
+Without conflicts the unit accepts one index beat and returns one result
+beat every cycle, 512 result bits a cycle, as long as the index stream of a
+gather keeps going. Between groups there is a turnaround: a half can take a
+new group only after every slice has released it. For back-to-back gathers
+that each read a 64-beat group and are exactly 64 beats long, one group
+therefore takes about 70 cycles, which the workload test measures and
+prints. A gather at least six beats longer than its group runs at the full
+rate.
+
+Bank conflicts and replay
+-------------------------
+
+The result beat is split into eight slices of 64 bits. Slice ``s``
+produces result bytes ``8s`` to ``8s+7``, its eight lanes. Each slice holds
+a copy of both halves in sixteen banks of 64-bit words. Group byte ``b`` is
+in word ``w = b/8``, bank ``w%16``, row ``w/16`` of its half.
+
+In every cycle a slice reads at most one word from each bank. Lanes that
+need the same word of a bank share the read. Lanes that need different
+words of one bank conflict: the lowest pending lane's word is read, and the
+other lanes wait for the next cycle. The next index beat is started only
+when every lane of the current one has been served. Lanes whose element is
+out of range read nothing and are zero. Each cycle in which a slice serves
+a beat again after a conflict is a replay cycle, and it is counted in that
+slice's replay counter while ``MODE.count_enable`` is set.
+
+For example, with ``SEW`` = 8 and indices 0, 128, 256, 384, 512, 640, 768,
+896 in slice 0, every lane needs bank 0 in a different row, so slice 0
+takes eight cycles for that beat and counts seven replay cycles. With
+indices 0 to 7 all lanes read word 0 of bank 0 together, and there is no
+replay.
+
+Group release
+-------------
+
+A group is released once every slice has served the last index beat of the
+gather that reads it (the beat with ``idx_last``). The half then becomes
+empty and may take the next group. After a gather's last index beat has
+been accepted, the next gather reads the other half, so it may start as
+soon as that half is loaded.
+
+Refused beats
+-------------
+
+The base revision refuses an index beat with ``idx_gen`` high. The beat is
+accepted as usual and keeps its place in the order, its result beat is all
+zero with ``res_last`` equal to its ``idx_last``, and ``STATUS.gen_refused``
+is set. With ``idx_last`` high it ends its gather and releases the group as
+any other last beat does.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cfg_req``
+     - in
+     - Request, four-phase with ``cfg_ack``, on ``cfg_clk``.
+   * - ``cfg_ack``
+     - out
+     - Acknowledge, on ``cfg_clk``.
+   * - ``cfg_write``
+     - in
+     - High for a write, low for a read.
+   * - ``cfg_addr[5:0]``
+     - in
+     - Register address (word address).
+   * - ``cfg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data, valid while ``cfg_ack`` is high after a read. Zero
+       otherwise.
+
+A transfer is a four-phase handshake on ``cfg_clk``:
+
+#. The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and
+   raises ``cfg_req``. They must stay stable while ``cfg_req`` is high.
+#. The unit performs the access in the ``clk`` domain and raises
+   ``cfg_ack``. For a read, ``cfg_rdata`` holds the value from the same
+   edge.
+#. The master lowers ``cfg_req``. The unit then lowers ``cfg_ack``, and the
+   master may raise ``cfg_req`` again in the cycle after it sees
+   ``cfg_ack`` low.
+
+With both clocks running and neither domain in reset, ``cfg_ack`` rises
+within 12 ``cfg_clk`` cycles of ``cfg_req``. A read or write of an address
+that is not in the map completes normally, the write is ignored, and the
+read returns zero.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5650_1000
+     - [31:16] 0x5650, [15:8] index queue depth ``IQ_DEPTH``, [7:0]
+       revision: 0x00 for the base, 0x01 for the final drop
+   * - 0x01
+     - ``MODE``
+     - read, write
+     - 0x0
+     - [0] ``gate_open``, [1] ``count_enable``, [31:2] read as zero
+   * - 0x02
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0x0
+     - [0] ``no_last``, [1] ``gen_refused``, [31:2] read as zero
+   * - 0x03
+     - ``GROUP``
+     - read
+     - 0x0
+     - [1:0] state of half 0, [3:2] state of half 1, [4] load half,
+       [5] read half, [14:8] beat count of half 0, [22:16] beat count of
+       half 1, other bits zero
+   * - 0x08 to 0x0F
+     - ``REPLAY0`` to ``REPLAY7``
+     - read, any write clears
+     - 0x0
+     - [15:0] replay cycles of slice 0 to 7, saturating at 0xFFFF
+
+The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 16.
+
+``MODE.gate_open`` holds every clock gate of the unit open. It changes no
+result and is meant for debug and power measurement. ``MODE.count_enable``
+lets the replay counters count.
+
+``STATUS.no_last`` is set when a group is closed at 64 beats without
+``src_last``. ``STATUS.gen_refused`` is set when an index beat with
+``idx_gen`` is refused. Both are sticky until written with a one.
+
+``GROUP`` shows the two halves. A state is 0 for empty, 1 for loading, 2 for
+loaded and 3 for draining (the gather's last index beat has been accepted
+and the slices have not all released the half). The load half is the half
+that takes the next source beat and the read half is the one that the next
+index beat reads. A half's beat count is 0 while it is empty.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A source group offered while both halves hold unreleased groups
+     - ``src_ready`` stays low until the older group is released. No beat
+       is lost or overwritten.
+   * - An index stream that arrives before its group
+     - ``idx_ready`` stays low until the group's last beat has been
+       accepted, then rises on the next edge at the earliest.
+   * - Back-to-back gathers on two groups
+     - Each gather reads its own group. The first beat of the second
+       gather never reads the first group.
+   * - Lanes of one slice that need the same word of a bank
+     - One read serves them all, without replay.
+   * - Lanes of one slice that need different words of one bank
+     - Served over several cycles, lowest lane first. Results and their
+       order are unchanged.
+   * - One slice replaying while the others run ahead
+     - The others fill their queues and result buffers. Result beats stay
+       in order and nothing is lost.
+   * - A register write and an event on the same ``clk`` edge
+     - A write to ``STATUS`` clears the ones written, and a bit that is set
+       on the same edge stays set. A write to a ``REPLAY`` counter clears
+       it, and a replay cycle counted on the same edge is lost.
+   * - A source beat and an index beat on the same edge
+     - Independent. The source loads one half while the gather reads the
+       other.
+   * - ``rst_n`` low in mid-traffic
+     - The ``clk`` domain returns to its reset state: both halves empty,
+       queues and buffers empty, ``MODE``, ``STATUS`` and the counters
+       cleared. Beats in flight are dropped and give no result.
+       ``src_ready`` and ``idx_ready`` are low and ``res_valid`` is low
+       while the domain is in reset. A register transfer in flight is
+       completed by the ``cfg_clk`` front end on its own: a write is lost
+       and a read returns zero. New transfers wait, with ``cfg_ack`` low,
+       until the ``clk`` domain has left reset.
+   * - ``cfg_rst_n`` low in mid-traffic
+     - ``cfg_ack`` falls and ``cfg_rdata`` is zero while the front end is
+       in reset. Gathers, ``MODE``, ``STATUS`` and the counters are not
+       affected. A write whose request was up when the reset came may or
+       may not take effect, so it must be repeated. A request that is high
+       when the reset ends is served as a new request, after the answer to
+       any request already in flight.
+   * - The first cycle after ``rst_n`` ends
+     - Beats offered from the edge on which ``rst_n`` rises are accepted as
+       soon as ``src_ready`` rises, within four ``clk`` cycles. A register
+       request raised then is served once the front end sees that the
+       ``clk`` domain has left reset.
+   * - The first cycle after ``cfg_rst_n`` ends
+     - A request raised in that cycle is served.
