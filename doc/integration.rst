@@ -1,0 +1,124 @@
+Integration of vperm
+====================
+
+``vperm`` is a hard block of 440 x 225 um, routed on M1 to M7, with eight
+``vperm_slice`` instances and 128 ``fakeregfile_64x64`` macros inside. It is
+delivered in two revisions with the same outline, pins, macro placement and
+power grid. The chip places one beside each core's vector register file, with
+the read ports to the west and the write-back to the east. The function of
+every port is given in "Interface of vperm".
+
+Ports and edges
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Budget
+   * - Source
+     - ``src_valid``, ``src_ready``, ``src_last``, ``src_data[511:0]``
+     - west, M4 and M6
+     - inputs arrive within 400 ps of ``clk``, ``src_ready`` is given the
+       same 400 ps
+   * - Index
+     - ``idx_valid``, ``idx_ready``, ``idx_last``, ``idx_sew[1:0]``,
+       ``idx_gen``, ``idx_data[511:0]``
+     - west, M4 and M6
+     - as the source
+   * - Result
+     - ``res_valid``, ``res_last``, ``res_data[511:0]``
+     - east, M4 and M6
+     - 560 ps left outside for the write-back, no ready
+   * - Register port
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_write``,
+       ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - south, M5
+     - 4 ns in and out on ``cfg_clk``
+   * - Clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south, M5
+     - scan chains 0 to 7 at 400 ps on ``clk``, chain 8 at 4 ns on
+       ``cfg_clk``
+
+Every output leaves straight from a flop. The west edge has 1,033 signal
+pins, the east 514 and the south 96.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 900 MHz (1.111 ns) in functional mode and at 100 MHz for
+scan shift. ``cfg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so
+the chip need not relate the two. The block's clock insertion delay is in its
+Liberty views, and the chip's tree balances against it at the ``clk`` pin.
+``scan_en`` must be held low in functional mode.
+
+Each reset is active low and may be asserted asynchronously. The block
+releases it through its own synchronizer, so the chip needs no sequencing
+between the two resets. It must, however, meet these pulse widths:
+
+* ``rst_n`` low for at least three ``cfg_clk`` periods (30 ns) while
+  ``cfg_clk`` runs, so that the register port sees the reset of the ``clk``
+  domain;
+* ``cfg_rst_n`` low for at least two ``cfg_clk`` periods (20 ns).
+
+``src_ready`` and ``idx_ready`` are low while the ``clk`` domain is in reset.
+``src_ready`` rises within four ``clk`` cycles after ``rst_n`` does.
+
+Power
+-----
+
+The supply pins are the block's M7 straps, ``VDD`` and ``VSS``, which run
+north to south over the whole block. They come in pairs at a 20.8 um pitch,
+each strap 1.024 um wide, with the ``VDD`` strap at x = 23.232 + 20.8k um
+from the block's west edge and the ``VSS`` strap 1.28 um east of it. The
+chip's grid must land on every strap, with its M8 straps no more than 36 um
+apart. The block's own IR check is fed at such landings. Within the block,
+static drop is held to 3% (1.0% in the slices and 2.0% at the top) at 1.5 mW
+a macro. The drop in the chip's grid above M7 is the chip's own. We estimate
+the block at about 260 mW, of which 192 mW is the macros.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both revisions. The views of the base go to
+``build/handoff/base/`` and those of the final drop to
+``build/handoff/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``vperm.gds``
+   * - Abstract
+     - ``vperm.lef``
+   * - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - ``vperm_ss.lib``, ``vperm_tt.lib``, ``vperm_ff.lib``
+   * - Netlist, slices included
+     - ``vperm.v``
+   * - Parasitics
+     - ``vperm.spef``
+   * - Constraints, functional and shift modes
+     - ``vperm.sdc``
+
+The macro has a typical timing view only, so every path through a macro in
+the SS and FF views rests on typical data with a 10% derate, and is an
+estimate until a characterized macro replaces it.
+
+Revisions
+---------
+
+The base revision ships with the current core stepping. The final drop adds
+generated indices (``idx_gen``) for the next stepping. Its netlist, Liberty
+and SPEF views differ from the base, while its LEF, pins and supply straps
+are the same, so either drops into the same slot.
+
+Software and test tell them apart by the revision field, bits [7:0] of the
+``ID`` register at address 0x00. It reads 0x00 in the base and 0x01 in the
+final drop, so ``ID`` resets to 0x5650_1000 and 0x5650_1001 with the planned
+queue depth of 16. The base refuses a beat with ``idx_gen`` high, returns an
+all-zero result for it and sets ``STATUS.gen_refused``.

@@ -1,0 +1,692 @@
+Belitung-VPERM design plan
+==========================
+
+Belitung-VPERM is the vector gather (table permute) unit of a long-vector
+server core, one per core and 64 per chip. The top ``vperm`` takes a source
+group of one to eight 4,096-bit registers and a stream of index beats, and
+returns one 512-bit result beat for every index beat. Each destination
+element is the source element that its index names, or zero when the index
+reaches the group's element count. A group of up to eight registers that
+acts as one operand is the register grouping of the vector ISA (Register
+Grouping (LMUL) in RISC-V, section 1, "Hardware Architecture for Arbitrary
+Register Grouping"), so a full group is 4 KB, or 64 beats.
+
+The unit is built in ASAP7 at 900 MHz in two levels. The slice
+``vperm_slice`` is hardened once and placed eight times. Slice ``s`` owns
+result bytes ``8s`` to ``8s+7`` and keeps a full copy of both group halves in
+sixteen ``fakeregfile_64x64`` macros, so that it never waits for another
+slice. The top holds the ports, the index decode and deal, the group control,
+the result merge and the register port. We estimate 22,000 cells for each
+slice and 14,000 for the top, about 190,000 placed cells with 128 macros. The
+first synthesis replaces these estimates.
+
+What is seen at the ports and in the registers is specified in "Interface of
+vperm" and is not repeated here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - Source input
+     - top
+     - Source port register, beat counter (1 to 64 in seven bits), load half
+   * - Index input and decode
+     - top
+     - Index port register, element extraction by SEW, range flags, dealt
+       registers for the eight slices
+   * - Group control
+     - top
+     - Half states and pointers, credit counters, release collection,
+       ``src_ready`` and ``idx_ready``
+   * - Result merge
+     - top
+     - A skid buffer for each slice, merge when all eight hold a beat,
+       result port register
+   * - Register port
+     - top
+     - ``cfg_clk`` front end, mode register, status, replay counters
+   * - Write path
+     - slice
+     - Write register (also ``src_out_*``), bank write enables
+   * - Index queue
+     - slice
+     - Deal input register and queue, ``IQ_DEPTH`` (16) sets in all, head
+       with fall-through
+   * - Request decode
+     - slice
+     - Element numbers to byte addresses, into the decoded-request register
+   * - Conflict pick
+     - slice
+     - One word per bank per cycle, pending mask, replay, bank address
+       registers
+   * - Banked copy
+     - slice
+     - Sixteen macros behind ``vperm_bank``, two halves of 32 rows
+   * - Crossbar
+     - slice
+     - Byte select next to each bank pair, OR and zeroing in the centre,
+       assembly across replays
+   * - Result buffer
+     - slice
+     - Four entries, the last of which is the ``res_*`` output register
+
+Banked copy and addressing
+--------------------------
+
+Group byte ``b`` (0 to 4095) lies in word ``w = b >> 3`` (nine bits), in bank
+``w[3:0]`` at row ``{half, w[8:4]}``, and ``b[2:0]`` selects its byte in the
+word. Beat ``k`` of a group carries words ``8k`` to ``8k+7``, so an even beat
+writes banks 0 to 7 and an odd beat banks 8 to 15, all at row
+``{half, k[5:1]}``. Banks ``j`` and ``j+8`` take data lane ``j``
+(``src_data[64j+63:64j]``) and form a pair. Both macro clocks are ``clk`` and
+the write mask is all ones.
+
+Lane ``l`` of a slice is byte ``k = l mod SEW/8`` of element
+``e = l div SEW/8``, and it reads byte address ``b = index_e * SEW/8 + k``.
+The slice uses only the low index bits that can be in range (8, 11, 10 and 9
+bits for SEW 8, 16, 32 and 64). The top's range flag covers the rest. Lanes
+of one element always read one word together. Each bank is addressed on its
+own, as in the byte-wide banks with one decoder each of the 22 nm permutation
+engine ("A 280mV-to-1.1V 256b Reconfigurable SIMD Vector Permutation Engine
+With 2-Dimensional Shuffle in 22nm CMOS", register file section, Fig. 10.1.2).
+Our banks are 64-bit words rather than bytes, and lanes that need the same
+word share its read.
+
+For example, take slice 2 at SEW 16, reading half 1 with a 64-beat group, and
+the indices 5, 70, 1000 and 2047 for its four elements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Index
+     - ``b``
+     - Word
+     - Bank
+     - Row
+     - Byte
+     - Served in
+   * - 0, 1
+     - 5
+     - 10, 11
+     - 1
+     - 1
+     - 32
+     - 2, 3
+     - first cycle
+   * - 2, 3
+     - 70
+     - 140, 141
+     - 17
+     - 1
+     - 33
+     - 4, 5
+     - replay
+   * - 4, 5
+     - 1000
+     - 2000, 2001
+     - 250
+     - 10
+     - 47
+     - 0, 1
+     - first cycle
+   * - 6, 7
+     - 2047
+     - 4094, 4095
+     - 511
+     - 15
+     - 63
+     - 6, 7
+     - first cycle
+
+Word 17 came from beat 2 (even, lane 1, so bank 1, row ``{1, 1}`` = 33) and
+word 250 from beat 31 (odd, lane 2, so bank 10, row ``{1, 15}`` = 47). Lanes 0
+and 2 both need bank 1 in different rows. Lane 0 is the lowest, so the first
+cycle reads row 32 for lanes 0 and 1 and lanes 2 and 3 stay pending. They are
+served in the next cycle, a replay cycle, which ``REPLAY2`` counts while
+``MODE.count_enable`` is set.
+
+Pick
+~~~~
+
+A set is judged only when the slice's copy of its half is loaded and the
+result buffer has room for it. In each cycle, for each bank, the lowest
+pending lane that requests the bank wins, and every pending lane that needs
+the same word is served with it. The other lanes stay pending, and the next
+set is taken only when the pending mask is empty. Lanes whose range flag is
+0 request no bank and are served at once with zero. The decoded-request
+register, the pick and the pending-mask update form one loop of one cycle,
+which is the unit's critical loop.
+
+Crossbar
+~~~~~~~~
+
+Banks ``j`` and ``j+8`` face each other across one channel. Next to each pair,
+each of the eight lanes selects a byte from each bank's word when that bank
+serves the lane in this cycle, and the pair's two bytes are ORed. The eight
+pair outputs (64 bits each) are ORed in the centre of the slice, zeroed by
+lane, and assembled over the cycles of a replayed set. The first level sits
+next to the macros, so each pair sends 64 bits to the centre instead of its
+128 read bits. The reference engine folds its byte-wise crossbar for the same
+reason, to halve its longest wires (permute crossbar section, Fig. 10.1.3). A
+full gather crossbar grows with the square of its width (Register Grouping
+(LMUL) in RISC-V, section 5, "Limitations and Corner Cases"). Slicing by
+destination leaves each slice with 128 bytes in and 8 out.
+
+Pipeline
+--------
+
+Edges are counted from the edge that accepts an index beat into the top's
+index port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - 0
+     - Index port register
+     - top, west strip
+   * - 1
+     - Dealt register (element fields, range flags), drives ``deal_*``
+     - top, west strip
+   * - 2
+     - Deal input register
+     - slice
+   * - 3
+     - Decoded-request register (queue head, fall-through when the queue is
+       empty)
+     - slice
+   * - 4
+     - Bank address registers (pick and pending-mask update)
+     - slice, channels
+   * - 5
+     - Macro read (address latched in the macro, data 0.22 ns later)
+     - slice, macros
+   * - 6
+     - Result register ``res_*`` (crossbar, zeroing, assembly)
+     - slice
+   * - 7
+     - Skid buffer
+     - top, east strip
+   * - 8
+     - Result port register
+     - top, east strip
+
+Without conflicts the result of the index beat accepted at edge 0 is
+presented after edge 8, 8 cycles against the 9 that the specification
+allows. The spare cycle is kept for one repeater stage on the deal or the
+result path, should placement need one (see "Budgets").
+
+The source runs through each row of slices, one register a hop. With the
+last beat of a group accepted at edge S:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - S
+     - Source port register holds the beat
+   * - S+1
+     - Write register of ``u_slice_0`` and ``u_slice_4``, top marks the half
+       loaded
+   * - S+2
+     - Those slices write their macros, ``u_slice_1`` and ``u_slice_5`` hold
+       the beat
+   * - S+4
+     - ``u_slice_3`` and ``u_slice_7`` hold the beat and mark the half loaded
+   * - S+5
+     - ``u_slice_3`` and ``u_slice_7`` write their macros
+
+The first index beat of a gather can be accepted at S+1. It reaches the
+decoded-request register of ``u_slice_3`` at S+4, where that slice already
+counts the half as loaded, and its read is latched at S+6, one edge after the
+write at S+5. The boundary beat therefore takes 8 cycles too.
+
+Flow control
+------------
+
+The top keeps a state for each half (empty, loading, loaded, draining), a
+load half pointer and a read half pointer. A half goes from empty to loading
+with its first source beat and to loaded with its last (``src_last``, or the
+64th beat). It goes to draining when the top accepts the last index beat of
+its gather, and the read pointer then moves to the other half. ``src_ready``
+and ``idx_ready`` are registers computed from the state after each edge.
+``idx_ready`` needs the read half loaded, since the range flags need its
+beat count, and a credit for every slice.
+
+Each slice has a credit counter at the top that starts at ``IQ_DEPTH``. An
+accepted index beat takes one credit from every slice, because every beat
+deals one set to each. ``deal_credit`` returns it when the set leaves the
+queue head. The deal has no ready, so the slice's deal input register and
+queue together must hold ``IQ_DEPTH`` sets.
+
+A slice raises ``ctl_release`` in the cycle after it picks the last set of a
+gather. Releases come in gather order and gathers alternate halves, so the
+top keeps one bit per slice and half and a one-bit pointer per slice. A half
+returns to empty when all eight slices have released it, and only then does
+``src_ready`` take the next group into it. A slice sets its own loaded flag
+for a half when its write register holds the half's last beat and clears it
+when it picks the half's last set.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Wires
+     - Edge
+     - Layer
+   * - Source in
+     - ``src_in_valid``, ``src_in_last``, ``src_in_half``,
+       ``src_in_beat[5:0]``, ``src_in_data[511:0]``
+     - 521 in
+     - west, over the band
+     - M4, M6
+   * - Source out
+     - ``src_out_*``, the same, straight from the write register
+     - 521 out
+     - east, at the heights of ``src_in_*``
+     - M4, M6
+   * - Deal
+     - ``deal_valid``, ``deal_last``, ``deal_gen``, ``deal_half``,
+       ``deal_sew[1:0]``, ``deal_element[63:0]``, ``deal_range[7:0]`` in,
+       ``deal_credit`` out
+     - 78 in, 1 out
+     - north
+     - M5
+   * - Result
+     - ``res_valid``, ``res_last``, ``res_data[63:0]`` out, ``res_ready`` in
+     - 66 out, 1 in
+     - north
+     - M5
+   * - Control
+     - ``ctl_mode[1:0]`` in, ``ctl_replay``, ``ctl_release`` out
+     - 2 in, 2 out
+     - north
+     - M5
+   * - Clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 11 in, 8 out
+     - north
+     - M5
+
+The source port carries the beat number ``src_in_beat[5:0]`` (0 to 63 in its
+group) rather than a five-bit row, because the slice needs the beat's parity
+to choose banks 0 to 7 or 8 to 15. The row is ``{half, beat[5:1]}``.
+``src_in_last`` is set on the group's last beat, the 64th included. The top's
+source port register drives ``u_slice_0`` and ``u_slice_4``, and each slice's
+``src_out_*`` drives the next slice of its row.
+
+For a generated beat of the final drop, ``deal_element`` holds base and
+stride and ``deal_range`` the group's beat count. In the base ``deal_gen`` is
+0, and a refused beat is dealt with ``deal_range`` all zero. Every slice
+output comes straight from a flop. ``res_ready`` comes straight from a flop
+of the skid buffer, and the slice uses it only to advance its own output
+register. ``rst_n`` is the top's synchronized reset, which the slice
+registers once more.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Domain
+   * - ``clk``
+     - 1.111 ns
+     - ``func``
+     - Everything but the register port front end, macros included
+   * - ``clk``
+     - 10 ns
+     - ``shift``
+     - Scan shift
+   * - ``cfg_clk``
+     - 10 ns
+     - ``func``, ``shift``
+     - Register port front end, asynchronous to ``clk``
+
+Uncertainty is 35 ps for setup and 8 ps for hold. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The ``clk`` pin is on the
+south edge. The top's clock tree reaches the eight slice ``clk`` pins, each on
+the slice's north edge, and the flops in the strips. Each slice has its own
+tree, built once, whose insertion delay is part of its timing view. The
+source hop from one slice's ``src_out_*`` flops to the next slice's write
+register has almost no logic, so the top's tree keeps the slice pins of one
+row within 20 ps of each other, and hold on the hop is repaired inside the
+slice.
+
+The register port crosses between the clocks as toggles through two-flop
+synchronizers (``vperm_sync``). The address and data that a toggle qualifies
+are held stable until it is seen, so those paths are bounded to one ``clk``
+period rather than cut.
+
+Each reset is asserted asynchronously at its port and released through
+``vperm_reset_sync``, and the logic uses the synchronized reset
+synchronously. The slice registers the top's synchronized ``rst_n`` once
+more, so it leaves reset one edge after the top. The top's ready registers
+rise at the earliest one edge after the top leaves reset, and a beat takes
+one more edge to reach a slice, so every slice is out of reset before its
+first input. What each reset alone does at the ports is given in "Interface
+of vperm".
+
+The modes are ``func`` and ``shift``. Clock gates sit behind
+``vperm_clock_gate``, whose test enable is ``scan_en``. ``MODE.gate_open``
+reaches each slice as ``ctl_mode[0]`` and holds every clock gate open, and
+``MODE.count_enable`` (``ctl_mode[1]``) lets ``ctl_replay`` pulse.
+``ctl_mode`` is registered in the slice.
+
+Scan
+~~~~
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement. Each slice has eight chains. At
+the top, ``scan_in[i]`` (``i`` = 0 to 7) enters chain ``i`` of ``u_slice_0``,
+each slice's ``scan_out[i]`` feeds the next slice's ``scan_in[i]``, and
+``u_slice_7`` drives ``scan_out[i]``. The layout flow stitches the top's own
+``clk`` flops into the same eight chains. Chain 8 holds the ``cfg_clk`` flops
+alone, and ``scan_out[8]`` is tied low in the RTL. We estimate about 330 flops
+for each slice chain and 3,100 for each top chain, 31 us a load at 100 MHz.
+The hop from ``u_slice_3`` to ``u_slice_4`` crosses between the rows.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The sixteen macros (8.36 x 28 um, pins on one long side in M4) stand in two
+rows of eight along the north and south edges. In each row four pairs face
+each other across a 7 um pin channel, one macro of each pair mirrored, and
+each pair is banks ``j`` and ``j+8``, which share write data. The width comes
+from the rows:
+
+* four pairs: 4 x (8.36 + 7 + 8.36) = 94.9 um
+* three joints between pairs, two 0.5 um halos each: 3.0 um
+* a 0.5 um halo at each end: 1.0 um
+
+That is 98.9 um, so the slice is 99 um wide. Macro halos are 0.5 um, which
+keeps 6 um of each channel for cells, and macro rings go over the macros.
+
+The height comes from the 51% rule, with utilization taken as standard-cell
+area over the core less the macros:
+
+::
+
+   H = (N * a / 0.51 + 16 * A_m) / W
+     = (22,000 * 0.12 / 0.51 + 16 * 234.1) / 99
+     = (5,176 + 3,745) / 99 = 90.1 um
+
+Here ``N`` is the estimated cell count and ``a`` an estimated mean cell area
+of 0.12 um², from about 2,600 flops at 0.29 um² (a 1.08 x 0.27 um flop) and
+19,400 other cells at about 0.095 um². Rounded up to whole 0.27 um rows, the
+slice is 99 x 91 um (aspect 1.09). This is an estimate, and the first
+synthesis replaces ``N * a`` with its measured area. Each 1,000 cells moves the
+height by 2.4 um.
+
+The band between the macro rows is 91 - 2 x 28 = 35 um. It holds the write
+register, the queue, the pick, the final OR and the result buffer. Each
+channel has 6 um between halos, 168 um² of rows, and holds the two banks'
+address registers, hold buffers, write-mask ties and the first crossbar
+level, about 105 um² of cells (estimate, 63%). The band then takes the
+remaining 2,640 - 8 x 105 = 1,800 um² in 3,465 um² (52%).
+
+Each channel mouth carries about 185 vertical wires (64 write data, 14
+address and enable, about 40 serve and byte select, 64 pair output, clock),
+against 194 M3 and 145 M5 tracks in the channel. The macros block M1 to M4
+only, so the M5 tracks over them add to this.
+
+The 521 source pins on each side sit over the band. Taking every second
+track, 35 um gives 364 M4 and 273 M6 sites, 637 in all, or about 590 after
+the M6 straps, so the pins use about 88% of them. The 169 north pins use 16%
+of the 1,031 M5 sites on the 99 um edge. Each ``src_in`` bit and its
+``src_out`` bit share a height and a layer, so a row passes the bus straight
+through.
+
+Top
+~~~
+
+The top is 440 x 225 um (aspect 1.96), long axis west to east, on M1 to M7.
+The slices stand in two rows of four on a column pitch of 104 um (99 um plus a
+5 um channel). The north row (``u_slice_0`` to ``u_slice_3``) is R0 and the
+south row (``u_slice_4`` to ``u_slice_7``) is mirrored about X, so that every
+slice's north edge faces the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across
+     - Parts
+     - Total
+   * - West to east
+     - west strip 16 + 4 x 99 + 3 x 5 + east strip 13
+     - 440 um
+   * - South to north
+     - south strip 19 + 91 + 5 + 91 + north strip 19
+     - 225 um
+
+The west strip holds the input port registers, the decode, the dealt
+registers and the group control: about 1,650 flops and 4,000 other cells,
+1,000 um² (estimate), 28% of 16 x 225 um. Its M5 and M7 tracks (333 and 250)
+carry the 316 deal wires of each row north or south. The east strip holds the
+sixteen skid entries, the merge and the result port register, about 850 um²
+(estimate), 29% of 13 x 225 um. The north and south strips carry each row's
+deal, result, control and scan wires. Across the worst cut, just east of the
+west strip, that is 4 x 79 deal, 4 x 4 control, 8 scan and 2 reset and
+enable wires, 342 in all, against 395 M4 and 296 M6 tracks (49%). The south
+strip also holds the register port. The slice height can grow to 94 um,
+about 7% more cell area than estimated, before these strips shrink below
+16 um.
+
+Over the slices the top has only M7, which runs north to south. The source
+is not broadcast through the strips. A broadcast would cross the cut between
+columns 0 and 1 with two copies of the 521 source wires and both strips'
+wires, about 1,700 against the 1,566 M4 and M6 tracks of the strips and the
+row channel (43 um). Each row's source instead passes through its slices on
+their own M4 and M6 over the band, where 521 wires use 41% of 1,275 tracks.
+
+The top's pins, every second track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Sites
+     - Use
+   * - West (M4, M6)
+     - 1,033 (source and index)
+     - 4,100
+     - 25%
+   * - East (M4, M6)
+     - 514 (result)
+     - 4,100
+     - 13%
+   * - South (M5)
+     - 96 (register port, clock, resets, scan)
+     - 4,583
+     - 2%
+
+Budgets
+-------
+
+Figures in this section are estimates unless they follow from the RTL's
+registers. Those that rest on the macro's abstract, typical-only timing model
+say so.
+
+Credit loop and buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit taken at edge 0 comes back as follows: edge 1 deal, edge 2 deal input
+register, edge 3 queue head (``deal_credit`` set), edge 4 the top's credit
+return register, edge 5 ``idx_ready`` recomputed. The credit is used again at
+edge 6, so the loop is 6 cycles. A slice runs at full rate with 6 credits,
+and 8 with a repeater stage each way. ``IQ_DEPTH`` = 16 leaves 8 to 10 sets
+to absorb one slice's replays before ``idx_ready`` falls.
+
+The slice result buffer has four entries, the last being the output
+register. A set is judged only when the buffer has room for it and for the
+sets picked before it that are still on their way (at most two, at edges 4
+and 5). With the output register still counted as full, four entries let a
+slice pick one set every cycle.
+
+A skid buffer needs two entries plus one for each register stage between
+the slice's output register and the buffer, in either direction, because
+beats in those stages were launched on an earlier ready. Without a repeater
+stage it has two entries, and a stage on the result path makes it three.
+
+Turnaround between groups
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the last index beat of a gather be accepted at edge E. Its set reaches the
+queue head at E+3 and is picked in the next cycle, so ``ctl_release`` is set
+at E+4. The top registers the releases at E+5, the half turns empty and
+``src_ready`` rises at E+6, and the next group's first beat is accepted at
+E+7. That group is loaded at E+70 and its gather can start at E+71.
+
+A gather of ``G`` beats that started at E-G+1 is thus followed two gathers
+later by one that starts at E+71, and one gather fits in between. With
+64-beat groups and gathers exactly as long, two gathers take 63 + 71 = 134
+cycles for 128 result beats, or 512 x 128 / 134 = 489 bits a cycle, with 3
+idle cycles for every group. The rate is the full 512 bits a cycle when
+2G >= G - 1 + 71, that is for gathers of at least 70 beats, six beats longer
+than their group. The cost is that of a vector machine's start-up overhead per
+strip-mined loop (Appendix G, Vector Processors, on strip-mined loops,
+page G-18), here about 0.05 cycles a beat.
+
+Timing
+~~~~~~
+
+A path in the ``clk`` domain has 1.111 - 0.035 = 1.076 ns. Delays below are
+for RVT cells at SS, about 35 ps a gate with its wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Parts
+     - Delay
+   * - Pick loop (edge 3 to 4)
+     - clock to output 0.10, bank match with pending and range 0.08, lowest
+       lane per bank 0.15, served lanes 0.10, pending update and empty 0.12,
+       next-set select to about 120 flops 0.15, wires in the band 0.10,
+       setup 0.03
+     - 0.83 ns
+   * - Macro read (edge 5 to 6)
+     - macro 0.22 (typical-only model), slow macro slew 0.04, byte select
+       0.10, pair OR 0.03, 60 um to the centre 0.10, eight-way OR 0.08,
+       zeroing and assembly 0.08, setup 0.03
+     - 0.68 ns
+   * - Deal to ``u_slice_3`` (edge 1 to 2)
+     - clock to output 0.10, 450 um of repeated wire 0.35, setup 0.03
+     - 0.48 ns
+   * - Input ports
+     - input delay 0.40, wire and setup 0.08
+     - 0.48 ns
+   * - Result port
+     - clock to output 0.10, wire 0.05, output delay 0.56
+     - 0.71 ns
+
+The pick loop keeps about 0.25 ns and takes SLVT first if placement eats
+that. The macro read path rests on the typical-only macro model. Even half
+again as slow at SS, it would still fit. A repeater stage (the spare cycle)
+is needed only if a long wire comes out above about 0.9 ns.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static drop of the specification is split into 1.0% for the slice and
+2.0% for the top, at 1.5 mW a macro. The slice grid is M1 and M2 rails, M5 and
+M6 straps (0.288 um wide at a 5.4 um pitch) and rings over the macros joined
+from M4 to M5. Its supply pins are the M6 straps. The top adds M7 straps over
+everything, joined to the slices' M6 pins where they cross.
+
+The drop along M6 between two M7 taps grows with the square of the tap
+spacing: about 0.3% at 20 um and 1.3% at 40 um with the kit's default straps
+(4.32 um pitch). Our 5.4 um pitch puts 25% more current on each strap. The
+M7 pitch must also divide the 104 um column pitch, so that every slice sees
+its taps at the same places and one slice IR check holds for all eight, and
+it must be a whole number of 0.064 um M7 tracks.
+
+* 104 / 5 = 20.8 um (325 tracks): 0.3% x (20.8 / 20)² x 1.25 = 0.41%
+* 104 / 4 = 26 um: 0.63%, too much of the slice's 1.0%
+* 104 / 6 = 17.3 um: not on the track grid
+
+We take 20.8 um, which leaves 0.59% for the rails, the M5 straps and the vias.
+Each pair is a VDD and a VSS strap 1.024 um wide, VSS 1.28 um east of VDD.
+The VDD strap of the first pair is 7.232 um east of each slice column's west
+edge (die x = 23.232 + 20.8k um), so five pairs cross each slice and the M6
+ends beyond the outer taps are under 8.6 um. Fed from one side, such an end
+drops 4 x 8.6² / 20.8² = 0.68 times a span between taps. The straps take about
+10% of M7.
+
+The slice's IR check is fed at these crossings (die x less the column's
+west edge), not along the whole of each M6 strap, so it sees the drop along
+M6 between taps. The top's check draws each slice's power at its pins. We
+estimate 32 mW a slice (24 mW of macros and about 8 mW of cells), so each M7
+strap carries about 0.1 mA/um at 0.7 V. M7 at 0.4 Ω/sq gives 0.39 Ω/um for a
+1.024 um strap, and between chip grid landings ``P`` apart the drop is
+0.1 mA/um x 0.39 Ω/um x P² / 8. For ``P`` = 36 um that is 6.3 mV, 0.9%, which
+leaves 1.1% of the top's 2.0% for the vias into the slices and the strips'
+own grid. The top's check is fed at M8 landings every 36 um on each strap,
+and that pitch is what the chip grid must meet.
+
+Vt mix
+~~~~~~
+
+Synthesis maps to RVT and LVT, and SLVT goes only to paths that need it, at
+most 28% of the cells of each level. The pick loop (about 1,500 cells) and
+the crossbar behind the macros (about 2,500) are 18% of a slice, so even an
+all-SLVT repair of them stays under the limit. We aim for 15% or less in the
+base to leave room for the final drop. The project's own script measures the
+share at each level.
+
+Final RTL drop
+--------------
+
+The next core stepping adds generated indices, ``base + stride * n`` for
+destination element ``n``, with base and stride on the index bus and
+``idx_gen`` set, so that slides and segment deinterleaves read no index
+register. In each slice an adder per lane and a select go ahead of the
+decoded-request register, in the stage from the deal input register, which
+is off the pick loop. The latency stays at 8 cycles.
+
+For a generated beat the slice forms its own range flags, from the group's
+beat count that the top puts on ``deal_range``. A count of the slice's own
+source beats would not do. The fourth slice of a row still sees 63 beats of
+a 64-beat group when the first generated beat can arrive, and at SEW 64
+indices 504 to 511 would read zero in ``u_slice_3`` and ``u_slice_7`` only.
+The count takes seven of the eight range wires, so the deal keeps its 79
+wires.
+
+Outline, pins, macro placement and the power grid stay as the base froze
+them. The drop adds about 8% of logic, mostly in the slices: 22,000 x 1.08 =
+23,760 cells, 2,850 um² in the 5,176 um² of rows, or about 55% (estimate).
+The drop is kept as a patch on the base RTL with its own sign-off
+configuration, so that both revisions rebuild, and ``ID`` reads revision
+0x01.
+
+References
+----------
+
+* "A 280mV-to-1.1V 256b Reconfigurable SIMD Vector Permutation Engine With
+  2-Dimensional Shuffle in 22nm CMOS", paper 10.1: the register file
+  (Fig. 10.1.2) and the permute crossbar (Fig. 10.1.3).
+* "Register Grouping (LMUL) in RISC-V": section 1, "Hardware Architecture for
+  Arbitrary Register Grouping", and section 5, "Limitations and Corner
+  Cases".
+* "Appendix G: Vector Processors": strip-mined loops and their overhead,
+  page G-18.
