@@ -209,11 +209,13 @@ out of range read nothing and are zero. Each cycle in which a slice serves
 a beat again after a conflict is a replay cycle, and it is counted in that
 slice's replay counter while ``MODE.count_enable`` is set.
 
-For example, with ``SEW`` = 8 and indices 0, 128, 256, 384, 512, 640, 768,
-896 in slice 0, every lane needs bank 0 in a different row, so slice 0
-takes eight cycles for that beat and counts seven replay cycles. With
-indices 0 to 7 all lanes read word 0 of bank 0 together, and there is no
-replay.
+For example, with ``SEW`` = 16 and indices 0, 128, 256, 384 in slice 0,
+the four elements are group bytes 0, 256, 512 and 768, which are words 0,
+32, 64 and 96, all in bank 0 and in different rows. Slice 0 takes four
+cycles for that beat and counts three replay cycles. With ``SEW`` = 8 and
+indices 0 to 7, all lanes read word 0 of bank 0 together, and there is no
+replay. Note that an 8-bit index reaches only the first 256 bytes of a
+group, so at ``SEW`` = 8 a beat takes at most two cycles in a slice.
 
 Group release
 -------------
