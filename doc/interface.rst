@@ -132,7 +132,7 @@ beat on its own, so the beats of one gather may have different widths.
 
 ``idx_ready`` is low until the group that the gather reads has been loaded
 completely. An index stream that arrives before its group waits. The
-earliest index beat of a gather is accepted on the first rising edge after
+earliest index beat of a gather is accepted on the second rising edge after
 the one that accepts its group's last source beat. ``idx_ready`` also falls
 while the slices' index queues are full (after bank conflicts), and in other
 cycles the index source must hold its beat until it is taken.
@@ -349,7 +349,8 @@ Where requests meet
        is lost or overwritten.
    * - An index stream that arrives before its group
      - ``idx_ready`` stays low until the group's last beat has been
-       accepted, then rises on the next edge at the earliest.
+       accepted, and rises on the next edge at the earliest, so the first
+       index beat is accepted one edge later.
    * - Back-to-back gathers on two groups
      - Each gather reads its own group. The first beat of the second
        gather never reads the first group.
@@ -372,8 +373,9 @@ Where requests meet
      - The ``clk`` domain returns to its reset state: both halves empty,
        queues and buffers empty, ``MODE``, ``STATUS`` and the counters
        cleared. Beats in flight are dropped and give no result.
-       ``src_ready`` and ``idx_ready`` are low and ``res_valid`` is low
-       while the domain is in reset. A register transfer in flight is
+       ``src_ready``, ``idx_ready`` and ``res_valid`` fall on the first
+       rising edge of ``clk`` after ``rst_n`` falls and stay low while the
+       domain is in reset. A register transfer in flight is
        completed by the ``cfg_clk`` front end on its own: a write is lost
        and a read returns zero. New transfers wait, with ``cfg_ack`` low,
        until the ``clk`` domain has left reset.
