@@ -5,7 +5,6 @@ package vperm_pkg;
   localparam int SLICES = 8;
   localparam int LANES = 8;
   localparam int BANKS = 16;
-  localparam int ROWS = 32;
 
   // index queue depth of every slice, planned 16, 8 to 24 accepted
   localparam int IQ_DEPTH = 16;
