@@ -119,6 +119,6 @@ are the same, so either drops into the same slot.
 
 Software and test tell them apart by the revision field, bits [7:0] of the
 ``ID`` register at address 0x00. It reads 0x00 in the base and 0x01 in the
-final drop, so ``ID`` resets to 0x5650_1000 and 0x5650_1001 with the planned
-queue depth of 16. The base refuses a beat with ``idx_gen`` high, returns an
+final drop, so ``ID`` resets to 0x5650_1800 and 0x5650_1801 with the chosen
+queue depth of 24. The base refuses a beat with ``idx_gen`` high, returns an
 all-zero result for it and sets ``STATUS.gen_refused``.

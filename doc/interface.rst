@@ -294,7 +294,7 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0x5650_1000
+     - 0x5650_1800
      - [31:16] 0x5650, [15:8] index queue depth ``IQ_DEPTH``, [7:0]
        revision: 0x00 for the base, 0x01 for the final drop
    * - 0x01
@@ -320,7 +320,7 @@ Registers
      - 0x0
      - [15:0] replay cycles of slice 0 to 7, saturating at 0xFFFF
 
-The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 16.
+The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 24.
 
 ``MODE.gate_open`` holds every clock gate of the unit open. It changes no
 result and is meant for debug and power measurement. ``MODE.count_enable``

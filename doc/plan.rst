@@ -55,7 +55,7 @@ Units
      - Write register (also ``src_out_*``), bank write enables
    * - Index queue
      - slice
-     - Deal input register and queue, ``IQ_DEPTH`` (16) sets in all, head
+     - Deal input register and queue, ``IQ_DEPTH`` (24) sets in all, head
        with fall-through
    * - Request decode
      - slice
@@ -534,8 +534,10 @@ A credit taken at edge 0 comes back as follows: edge 1 deal, edge 2 deal input
 register, edge 3 queue head (``deal_credit`` set), edge 4 the top's credit
 return register, edge 5 ``idx_ready`` recomputed. The credit is used again at
 edge 6, so the loop is 6 cycles. A slice runs at full rate with 6 credits,
-and 8 with a repeater stage each way. ``IQ_DEPTH`` = 16 leaves 8 to 10 sets
-to absorb one slice's replays before ``idx_ready`` falls.
+and 8 with a repeater stage each way. ``IQ_DEPTH`` = 24 leaves 16 to 18 sets
+to absorb one slice's replays before ``idx_ready`` falls. The depth was set
+to 24, the largest accepted, because the first synthesis came out below the
+cell estimate at every depth (see the synthesis run record).
 
 The slice result buffer has four entries, the last being the output
 register. A set is judged only when the buffer has room for it and for the

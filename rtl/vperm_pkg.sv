@@ -7,7 +7,7 @@ package vperm_pkg;
   localparam int BANKS = 16;
 
   // index queue depth of every slice, planned 16, 8 to 24 accepted
-  localparam int IQ_DEPTH = 16;
+  localparam int IQ_DEPTH = 24;
 
   // 0x00 for the base, 0x01 for the final drop
   localparam logic [7:0] REVISION = 8'h00;
