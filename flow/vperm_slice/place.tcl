@@ -1,0 +1,41 @@
+# vperm_slice placement, scan stitching and repair
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage floorplan
+set reports [stage_dir place]
+file mkdir $reports
+
+# first placement and scan chains
+set placement_density 0.65
+global_placement -skip_io -density $placement_density
+set scan_chain_count 8
+set scan_stripe_count 16
+set scan_in_format {scan_in[%d]}
+set scan_out_format {scan_out[%d]}
+source $flow_dir/scan/stitch.tcl
+
+# placement
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold.rpt
+report_design_area > $reports/area.rpt
+set summary [open $reports/summary.rpt w]
+puts $summary [format "wns_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $summary [format "tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $summary [format "hold_ns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
+close $summary
+
+# congestion
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+save_stage place
