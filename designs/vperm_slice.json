@@ -1,0 +1,83 @@
+{
+  "top": "vperm_slice",
+  "files": [
+    "rtl/vperm_pkg.sv",
+    "rtl/vperm_slice.sv",
+    "rtl/vperm_write_path.sv",
+    "rtl/vperm_index_queue.sv",
+    "rtl/vperm_request_decode.sv",
+    "rtl/vperm_pick.sv",
+    "rtl/vperm_crossbar_pair.sv",
+    "rtl/vperm_crossbar_merge.sv",
+    "rtl/vperm_result_buffer.sv",
+    "rtl/vperm_bank.sv",
+    "rtl/vperm_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vperm_tb",
+    "files": [
+      "rtl/vperm_pkg.sv",
+      "rtl/vperm.sv",
+      "rtl/vperm_cfg_front.sv",
+      "rtl/vperm_group_control.sv",
+      "rtl/vperm_index_input.sv",
+      "rtl/vperm_registers.sv",
+      "rtl/vperm_reset_sync.sv",
+      "rtl/vperm_result_merge.sv",
+      "rtl/vperm_skid_buffer.sv",
+      "rtl/vperm_source_input.sv",
+      "tb/vperm_ref.sv",
+      "tb/vperm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sew",
+      "+test=conflict",
+      "+test=tables",
+      "+test=no_last",
+      "+test=refused",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_cfg",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/vperm_ref.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/vperm_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
