@@ -59,22 +59,24 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sew",
-      "+test=conflict",
-      "+test=tables",
-      "+test=no_last",
-      "+test=refused",
-      "+test=registers",
-      "+test=reset_clk",
-      "+test=reset_cfg",
-      "+test=random +seed=1"
+      "+test=sew +seed=2",
+      "+test=conflict +seed=3",
+      "+test=tables +seed=4",
+      "+test=no_last +seed=5",
+      "+test=refused +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_cfg +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/vperm_ref.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "vperm_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -24,7 +24,7 @@ flow or simulation had run.
      - high
      - Load and read half pointers, and a draining state entered when the
        top accepts a gather's last index beat.
-     - ``+test=back_to_back``, and ``model/group_handover.m`` with its
+     - ``+test=tables``, and ``model/group_handover.m`` with its
        counterexample kept as a test
    * - R2
      - The last source beat is accepted at S, and the fourth slice of a row
@@ -67,7 +67,7 @@ flow or simulation had run.
      - The ``cfg_clk`` front end owns ``cfg_ack``, requests cross as
        toggles served once, and the front end completes an in-flight
        transfer itself while ``clk`` is in reset and holds new ones.
-     - ``+test=resets``, each reset alone in mid-traffic and an access in
+     - ``+test=reset_clk`` and ``+test=reset_cfg``, each reset alone in mid-traffic and an access in
        the first cycle after each reset ends
    * - R6
      - A group without ``src_last``. Beat 64 maps to row 32, wraps to row 0
@@ -101,7 +101,7 @@ flow or simulation had run.
      - medium
      - Two entries plus one for each register stage on that path, or the
        spare stage on the deal path only.
-     - ``+test=replay_skew``, one slice replaying heavily while the others
+     - ``+test=conflict``, one slice replaying heavily while the others
        run ahead
    * - R10
      - The slice ports were prose with a deal width of "at most 80", so
@@ -118,5 +118,5 @@ flow or simulation had run.
      - The port carries ``src_in_beat[5:0]``, the beat number in its
        group, and the row is ``{half, beat[5:1]}``. The source port grows
        to 521 wires.
-     - ``+test=conflicts``, reading both bank sets of every pair, and
+     - ``+test=conflict`` and ``+test=sew``, reading both bank sets of every pair, and
        ``scripts/check_floorplan`` against the port table
