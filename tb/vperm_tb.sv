@@ -538,30 +538,6 @@ module vperm_tb;
     return index;
   endfunction
 
-  // Lanes of one slice conflict when they need different rows of one bank.
-  function automatic logic clashes(input logic [511:0] indices, input logic [1:0] sew, input int beats,
-                                   input int first, input int element);
-    /* verilator no_inline_task */
-    logic [63:0] index;
-    logic [8:0] word;
-    logic [8:0] other;
-    index = index_of(indices, sew, element);
-    if (index >= index_limit(beats, sew)) begin
-      return 1'b0;
-    end
-    word = 9'((int'(index) << sew) >> 3);
-    for (int earlier = first; earlier < element; earlier++) begin
-      index = index_of(indices, sew, earlier);
-      if (index < index_limit(beats, sew)) begin
-        other = 9'((int'(index) << sew) >> 3);
-        if (other[3:0] == word[3:0] && other != word) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
-  endfunction
-
   function automatic logic [511:0] make_indices(input int beats, input logic [1:0] sew, input int kind);
     logic [511:0] indices;
     int per_slice;
