@@ -158,7 +158,11 @@ Result bus
      - The result beat.
 
 Result beats leave in the order in which their index beats were accepted,
-one for each index beat. For an index beat of width ``SEW`` with index
+one for each index beat. ``res_last`` and ``res_data`` change only with a
+new result: while ``res_valid`` is low they hold the last result beat.
+Before the first result after a reset their value is not defined.
+
+For an index beat of width ``SEW`` with index
 ``i`` at element position ``e``, bytes ``e*SEW/8`` to ``e*SEW/8+SEW/8-1``
 of the result beat are:
 
