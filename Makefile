@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/top.mk
 
 .PHONY: all ci model signoff signoff-slice signoff-top bench-slice bench-top early-slice early-top names
 
