@@ -8,13 +8,14 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/top.mk
+include tests/tests.mk
 
 .PHONY: all ci model signoff signoff-slice signoff-top bench-slice bench-top early-slice early-top names
 
 all: slice-place synth-top
 
 # checks run on every landing
-ci: names bench-slice bench-top slice-place slice-check equiv early-slice early-top
+ci: names xcheck bench-slice bench-top slice-place slice-check equiv early-slice early-top
 
 names:
 	sh tools/check_names.sh

@@ -57,7 +57,8 @@
       "+test=reset_clk +seed=8",
       "+test=reset_cfg +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=models +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

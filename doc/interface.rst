@@ -133,7 +133,9 @@ beat on its own, so the beats of one gather may have different widths.
 ``idx_ready`` is low until the group that the gather reads has been loaded
 completely. An index stream that arrives before its group waits. The
 earliest index beat of a gather is accepted on the second rising edge after
-the one that accepts its group's last source beat. ``idx_ready`` also falls
+the one that accepts its group's last source beat. When that beat is
+offered in time and the slices' queues have room, it is accepted exactly on
+that edge. ``idx_ready`` also falls
 while the slices' index queues are full (after bank conflicts), and in other
 cycles the index source must hold its beat until it is taken.
 
@@ -160,7 +162,8 @@ Result bus
 Result beats leave in the order in which their index beats were accepted,
 one for each index beat. ``res_last`` and ``res_data`` change only with a
 new result: while ``res_valid`` is low they hold the last result beat.
-Before the first result after a reset their value is not defined.
+``res_last`` is low after a reset, and ``res_data`` is not defined before
+the first result.
 
 For an index beat of width ``SEW`` with index
 ``i`` at element position ``e``, bytes ``e*SEW/8`` to ``e*SEW/8+SEW/8-1``
@@ -185,7 +188,9 @@ included.
 
 Inside a slice, lanes that need different words of one memory bank conflict
 and are served over several cycles (replay, see below). A conflict delays
-that beat and every later one, and never changes a result.
+that beat and every later one, and never changes a result. A beat that
+needs one cycle in every slice is presented after edge ``E+8`` or in the
+cycle after the previous result beat, whichever is later.
 
 Without conflicts the unit accepts one index beat and returns one result
 beat every cycle, 512 result bits a cycle, as long as the index stream of a
@@ -193,8 +198,8 @@ gather keeps going. Between groups there is a turnaround: a half can take a
 new group only after every slice has released it. For back-to-back gathers
 that each read a 64-beat group and are exactly 64 beats long, one group
 therefore takes about 67 cycles (134 cycles for two groups), which the
-workload test measures and prints. A gather at least six beats longer than its group runs at the full
-rate.
+workload test measures and prints. A gather at least six beats longer than
+its group runs at the full rate.
 
 Bank conflicts and replay
 -------------------------

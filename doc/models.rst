@@ -254,9 +254,11 @@ both while slice 1 has not picked A's set. The test makes one slice slow
 with bank conflicts.
 
 #. Load group A (16 beats, so that rows differ) and group B (one beat).
-#. Offer A's gather as one beat with ``idx_sew`` = 0 and ``idx_last``:
-   indices 0, 128, 256, 384, 512, 640, 768, 896 in slice 0's bytes (0 to
-   7, eight words of bank 0, eight cycles) and index 0 in all other bytes.
+#. Offer A's gather as one beat with ``idx_sew`` = 1 and ``idx_last``:
+   indices 0, 128, 256, 384 in slice 0's four elements (four words of bank
+   0 in different rows, four cycles) and index 0 in all other elements. An
+   8-bit index cannot reach row 1 of a bank beyond byte 255, so the case
+   uses 16-bit elements.
    On the next cycle offer B's gather, one beat of indices 0 with
    ``idx_last``.
 #. Offer group C (one beat) and group D (one beat) at once, then a gather
@@ -278,7 +280,8 @@ and offers a gather of 20 beats back to back, each with slice 0's bytes
 indexed as in the case above and every other byte indexed 0, 1, ... 7.
 Slices 1 to 7 run ahead and fill their skid and result buffers. All 20
 results must be right and in order, and the replay counter of slice 0 must
-read 140 with ``MODE.count_enable`` set.
+read 60 (three replay cycles for each of the 20 beats) with
+``MODE.count_enable`` set.
 
 **Half loaded late in the last slice of a row (design review, R2).** With
 the slice's loaded flag four edges after the top's view, the first set of

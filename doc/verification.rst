@@ -3,10 +3,10 @@ Verification of vperm
 
 The top-level testbench ``vperm_tb`` (tb/vperm_tb.sv) drives ``vperm`` at its
 ports only and checks every result beat against a reference model
-(tb/vperm_ref.sv). Both were written from the interface specification
-(doc/interface.rst) before the RTL, by someone other than its authors. The
-bench instantiates the unit once as ``dut``, overrides no parameter, holds
-``scan_en`` and ``scan_in`` at zero, and toggles ``clk`` at the period given by
+(tb/vperm_ref.sv). Both follow the interface specification
+(doc/interface.rst) alone and use nothing of the RTL. The bench instantiates
+the unit once as ``dut``, overrides no parameter, holds ``scan_en`` and
+``scan_in`` at zero, and toggles ``clk`` at the period given by
 ``+period_ns`` (1.111 ns by default) and ``cfg_clk`` at 10 ns.
 
 Reference model
@@ -39,17 +39,22 @@ queue.
 
 Besides the data, the bench checks these rules on every run:
 
-* an index beat is taken only after the edge that takes the last beat of its
-  group;
+* an index beat is taken no earlier than the second edge after the one that
+  takes the last beat of its group;
 * the first beat of group ``n+2`` is taken only after the last index beat of
   gather ``n``, since both halves are full until then;
 * a result beat never comes without an index beat, and ``res_valid`` is never
   unknown after reset;
+* from the first result after a reset on, ``res_last`` and ``res_data`` hold
+  their values in every cycle in which ``res_valid`` is low;
+* a beat that needs one cycle in every slice and is taken on edge ``E`` is
+  presented after edge ``E+8`` at the latest, or in the cycle after the
+  previous result if that is later;
 * ``cfg_ack`` rises only on a request, never falls while ``cfg_req`` is high,
   and rises within 12 ``cfg_clk`` cycles; ``cfg_rdata`` is zero without
   ``cfg_ack``;
-* results keep coming while index beats are outstanding (3,000 cycles at
-  most), and a run ends within 40,000 cycles.
+* results keep coming while index beats are outstanding, an offered beat is
+  taken within 3,000 cycles, and a run ends within 40,000 cycles.
 
 A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after the
 first mismatch is reported. Figures are printed and never judged by the
@@ -85,7 +90,8 @@ Runs
        replay counters read against the model. Counting off holds the
        counters, a write clears one counter alone. Then 48 beats in which
        slice 0, and later slice 7, replays four cycles a beat while the
-       others run ahead.
+       others run ahead, and for each slice a slow beat in that slice, a fast
+       one, a gap of 0 to 3 cycles and four fast beats.
      - R9, replay rule, ``MODE.count_enable``, ``REPLAYn``
    * - ``+test=tables +seed=4``
      - Ten pairs of groups of random size, each read by a gather of the same
@@ -138,6 +144,221 @@ Runs
    * - ``+test=random +seed=11``
      - The same with another seed.
      - random ``SEW`` mixes and stalls
+   * - ``+test=models +seed=12``
+     - The five counterexamples of the protocol models (doc/models.rst), as
+       described below.
+     - R1, R2, release pointers, room gate, result buffer depth
+
+Protocol model cases
+--------------------
+
+The models run plays the five counterexamples of the protocol models
+(doc/models.rst) at the ports. Its groups are tagged: every 64-bit word of
+group A holds bytes 0xA0 to 0xA5 and the word's number in its top two bytes,
+so that a read of another group, row or byte lane shows in the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Checked
+   * - Next gather on the old group (R1), index stream first
+     - Group A of one beat. A's gather (one beat, ``SEW`` 64, every index 0)
+       and B's gather (one beat, every index 8) are offered back to back,
+       and B's two beats are offered only 10 cycles after A's index beat is
+       taken.
+     - B's beat is taken no earlier than the second edge after B's last
+       beat, and returns B's bytes 64 to 71 in every element.
+   * - Next gather on the old group (R1), groups first
+     - Groups A (one beat) and B (two beats) back to back, then the same two
+       gathers with ``idx_valid`` held high.
+     - B's result as above.
+   * - Release filed against the wrong half
+     - Groups A (16 beats), B, C and D (one beat each) offered at once. A's
+       gather has six beats at ``SEW`` 16 whose four elements in slice 0
+       need four rows of bank 0, and every other element reads word 0. B's,
+       C's and D's gathers have one beat each.
+     - Slices 1 to 7 release A and B some 17 cycles before slice 0
+       releases A. All results right, the replay counters as the model, and
+       ``GROUP`` shows both halves empty at the end.
+   * - Result buffer without the room gate
+     - A 16-beat group and a gather of 20 such beats, back to back. Slice 0
+       needs 80 cycles, the others 20, so they fill their queues, result
+       buffers and skid buffers.
+     - All 20 results right and in order, and ``REPLAY0`` grows by 60.
+   * - Half loaded late in the last slice of a row (R2)
+     - A 64-beat group, with one index beat (``SEW`` 64, every index 511,
+       the last word of every slice) offered from before the group. Once in
+       each half.
+     - The beat is taken on the second edge ``E`` after the last source
+       beat, and its result is presented after edge ``E+8``.
+   * - Result buffer of three places
+     - A 64-beat group and a conflict-free gather of 72 beats.
+     - The 72 index beats are taken on 72 consecutive edges and the 72
+       results are presented in 72 consecutive cycles.
+
+The models give slice 0 eight cycles a beat with ``SEW`` 8 indices 0, 128,
+256 ... 896, which an 8-bit index cannot reach (at ``SEW`` 8 a beat takes at
+most two cycles). The bench uses ``SEW`` 16 and four rows instead, the
+slowest beat that the ports allow, so ``REPLAY0`` grows by 60 in the room gate
+case rather than 140.
+
+Each case was seen to fail on a copy of the RTL with its fault built in,
+compiled in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Outcome of the models run
+   * - The read half moves only when every slice has released it
+     - fails: B's index beat is taken before the second edge after B's last
+       beat, and no result comes for 3,000 cycles
+   * - Every release is filed against the oldest draining half
+     - fails: at the end ``GROUP`` reads 0x0001_000C, half 1 still draining
+       D's group
+   * - A slice picks without the room gate
+     - fails: no result for 3,000 cycles, 8 outstanding
+   * - The slices' loaded flag is set one edge later
+     - passes, because the RTL keeps one edge of margin (see "Mutant survivors")
+   * - The slices' loaded flag is set two edges later
+     - fails: the first beat after a group is presented after ``E+9``
+   * - The room flag counts three places
+     - fails: conflict-free results come every fourth cycle late, 72 results
+       over 95 cycles
+
+Four-state reset check
+----------------------
+
+``make xcheck`` (tests/tests.mk) runs tests/cases/reset_x_tb.sv in the
+project's simulator, in four states. Every flop, latch and macro word starts
+unknown, and so do the resets and all inputs. Both resets are asserted at
+20 ns and released about 40 ns later, with both clocks running, and the data, last and address inputs stay unknown whenever their
+valid or request is low. A short load, a gather of three beats and three
+register transfers follow. From the second edge of each clock in reset on,
+and for 800 ``clk`` cycles in all, the bench fails on any unknown bit of
+``src_ready``, ``idx_ready``, ``res_valid``, ``res_last``, ``scan_out``,
+``cfg_ack`` and ``cfg_rdata``, and of ``res_data`` with ``res_valid``. The
+slices' control outputs (``deal_credit``, ``ctl_release``, their result
+valid and ready) reach the ports through ``idx_ready``, ``src_ready`` and
+``res_valid``, and the traffic makes each of them act once. The run takes
+under a second and passes.
+
+With a copy of vperm_group_control.sv whose ``load_half`` has no reset, the
+same bench fails from the first edge after reset (cycle 56): ``src_ready``
+stays unknown, no source beat is taken and the bench times out.
+
+Mutant survivors
+----------------
+
+The sign-off's mutant draws leave the survivors below. Two are caught by
+the hold and timing rules of the bench. For the others we show that no
+sequence at the ports can reveal them, so they stay as survivors. The
+numbers are those of the draws' mutants.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Outcome
+   * - top, 96
+     - vperm_result_merge.sv:81, ``pop`` stuck at 1 as the condition of
+       ``res_data <= head_data``
+     - caught in every run by the hold rule: ``res_data`` takes a stale skid
+       entry in the first cycle after a result
+   * - top, 98
+     - vperm_result_buffer.sv:92, ``res_valid`` stuck at 1 in
+       ``!res_valid`` (advance), slice 6
+     - caught by the timing rule in the conflict, refused and random runs
+   * - top, 12
+     - vperm_source_input.sv:65, ``src_last || final_beat`` stuck at 1 in
+       ``port_last``
+     - no port sequence reveals it (loaded flag)
+   * - top, 22
+     - clock of the gate of entry 22 of slice 1's index queue inverted
+     - no port sequence reveals it (queue entry)
+   * - slice, 90
+     - vperm_write_path.sv:39, ``src_out_last`` stuck at 1
+     - no port sequence reveals it (loaded flag)
+   * - slice, 20
+     - vperm_pick.sv:167, ``issue_valid`` stuck at 1
+     - no port sequence reveals it (assembly)
+   * - slice, 97
+     - vperm_crossbar_merge.sv:41, ``read_valid`` stuck at 1 in
+       ``read_valid & read_done``
+     - no port sequence reveals it (assembly)
+
+Mutant 98 keeps a beat in the entries of slice 6's result buffer, instead
+of its output register, while the slice's skid buffer in the merge is full
+and the output register is empty. The beat then leaves one edge after the
+skid buffer frees. This is seen only when slice 6 has run two beats ahead
+of a replaying slice and its next beat arrives after a gap, and then as a
+conflict-free result one cycle late. The timing rule of the bench reads
+"a conflict delays that beat and every later one" in the specification as
+a delay no longer than the conflict's own: a beat that needs one cycle in
+every slice is presented after edge ``E+8`` or on the cycle after the
+previous result. The conflict run aims at the case with a slow beat in each
+slice followed by a fast beat, a gap and four fast beats.
+
+**Loaded flag (top 12, slice 90).** Both set a slice's last-beat flag on
+every source beat, the first on the port register that feeds slices 0 and
+4, the second on the write register of slice 0 that feeds slice 1. The flag
+has one reader, ``loaded_set`` in the next slice, which marks that slice's
+copy of the half loaded. With the mutant the flag is set on the group's
+first beat instead of its last, and both versions hold it set until the
+same clearing edge. The flag is read only by ``go``, for the set in the
+decoded-request register, and it never binds there:
+
+* Every set of the gather that read the half before is picked in every
+  slice before the half can load again, because the top takes a new group
+  into a half only after all eight slices have released it, and a slice
+  releases on the final pick of the gather's last set.
+* No set of the new gather reaches the decoded-request register before the
+  edge ``L+5``, where ``L`` takes the group's last beat: ``idx_ready`` rises
+  after ``L+1``, the beat is taken on ``L+2``, and the index port register,
+  the deal register and the slice's deal input register follow. The correct
+  flag of the last slice of a row is set on ``L+4``, and the other slices'
+  earlier.
+* Sets of the other half read the other flag, which the mutant leaves alone.
+
+So ``go`` is the same in every cycle, and no result, ready or register
+changes. A source beat in flight when ``rst_n`` falls can set the flag one
+edge before the slice's reset clears it, while no set of that half is
+queued. The models run confirms the margin: a copy with the correct flag
+one edge late still passes, and only two edges late fail.
+
+**Queue entry (top 22).** With its clock inverted, the gate of entry 22
+opens while ``clk`` is high and clocks the entry on the falling edge. The
+entry then takes the same value (``deal_entry_q``, with the same write
+enable) half a cycle before the rising edge that takes it in the RTL. The
+entry is read only through the head, and only while it is at the read
+pointer with the queue not empty. To read the new value half a cycle early,
+the queue would have to read and write entry 22 in the same cycle, so that
+read and write pointers are equal with the queue not empty, which means
+full (24 sets) with a deal arriving. The top holds 24 credits for each
+slice and gets one back only after the queue has passed a set on, so a deal
+never arrives at a full queue. ``MODE.gate_open`` only opens the gate in
+more cycles, in which the write enable is low and the entry keeps its
+value. The test input of the gate (``scan_en``) is held low.
+
+**Assembly (slice 20 and 97).** Mutant 97 drops ``read_valid`` from
+``push``, and mutant 20 holds ``read_valid`` high outside reset, which does
+the same to ``push`` and also writes the assembly register whenever no
+final pick is in the read stage. ``read_done`` is the delayed ``done`` and
+``done`` is part of ``go``, so ``read_done`` implies ``read_valid`` and
+``push`` is unchanged outside reset. The extra assembly writes fall in
+cycles without a pick two edges before. A set's pick cycles are
+consecutive, because ``head_valid`` and the half's flag hold until its
+final pick and the room flag falls only on a final pick. In those cycles no
+lane is served, so the crossbar gives zero, and ``read_replay`` (the delayed
+``started``) is low, so the assembly register takes zero. The first cycle
+of every replayed set writes the register before any later cycle reads it,
+so the zero is never used. During reset ``read_done`` is not cleared, and
+mutant 97 can push a beat into the result buffer on the first reset edge.
+The buffer is in reset and its ``res_valid`` stays low, so the merge never
+takes the beat, and the merge's own ``res_data`` changes only on a pop.
 
 Figures
 -------
@@ -171,15 +392,11 @@ The workload run prints these lines, which the sign-off limits judge.
        tables run)
      - reported only
 
-Results on the first complete RTL
-----------------------------------
+Results
+-------
 
-All eleven runs were run in Verilator and in the project's simulator, and
-both gave the same outcome. Ten pass. The registers run fails on one check:
-``ID`` reads 0x5650_1800, because the package sets ``IQ_DEPTH`` to 24, while
-the specification gives 0x5650_1000 as the reset value. Either the
-specification's reset value or the queue depth has to change. Each run takes
-under 0.4 s in Verilator, about 1.7 s for all eleven.
+All twelve runs pass in Verilator, together in about 1.8 s (the conflict
+run is the longest, 0.34 s). The workload run prints these figures.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +413,28 @@ under 0.4 s in Verilator, about 1.7 s for all eleven.
      - 485
    * - ``boundary_latency_cycles``
      - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught
+     - Control mutants caught
+   * - ``vperm``
+     - 100% (454 of 454)
+     - 100% (187 of 187)
+     - 28 of 30 (2 proved equivalent)
+     - 20 of 20 (1 proved equivalent)
+   * - ``vperm_slice``
+     - 100% (205 of 205)
+     - 100% (76 of 76)
+     - 29 of 30
+     - 18 of 20 (1 proved equivalent)
+
+The top's survivors are 12 and 22, the slice's 20, 90 and 97, all answered
+above.
 
 What is not covered
 -------------------

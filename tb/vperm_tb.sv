@@ -154,7 +154,9 @@ module vperm_tb;
   int group_last_edge [MAX_GROUPS];
   logic gather_closed [MAX_GROUPS];
   int gather_last_edge [MAX_GROUPS];
+  int gather_first_edge [MAX_GROUPS];
   int gather_first_result [MAX_GROUPS];
+  int gather_last_result [MAX_GROUPS];
   int gather_results [MAX_GROUPS];
 
   typedef struct packed {
@@ -180,11 +182,13 @@ module vperm_tb;
     logic [511:0] data;
     logic last;
     logic first;
+    logic clean;
     int accepted;
     int group;
   } expected_t;
 
   source_beat_t source_queue [$];
+  source_beat_t held_source [$];
   index_beat_t index_queue [$];
   expected_t expected_queue [$];
   source_beat_t source_presented;
@@ -206,6 +210,8 @@ module vperm_tb;
   int first_index_accept = -1;
   int last_ack_cycle = 0;
   int last_generated_accept = 0;
+  int index_accepts = 0;
+  int last_presented = -1000;
 
   initial begin
     for (int g = 0; g < MAX_GROUPS; g++) begin
@@ -215,7 +221,9 @@ module vperm_tb;
       group_last_edge[g] = 0;
       gather_closed[g] = 1'b0;
       gather_last_edge[g] = 0;
+      gather_first_edge[g] = 0;
       gather_first_result[g] = 0;
+      gather_last_result[g] = 0;
       gather_results[g] = 0;
     end
     for (int s = 0; s < 8; s++) begin
@@ -297,19 +305,25 @@ module vperm_tb;
   function automatic void index_accepted(input index_beat_t beat);
     expected_t entry;
     last_progress = cycle;
+    index_accepts++;
     if (first_index_accept < 0) begin
       first_index_accept = cycle;
     end
-    if (!group_loaded[beat.group] || group_last_edge[beat.group] >= cycle) begin
-      $display("ERROR: cycle %0d index beat of gather %0d accepted before its group was loaded", cycle, beat.group);
+    if (!group_loaded[beat.group] || group_last_edge[beat.group] > cycle - 2) begin
+      $display("ERROR: cycle %0d index beat of gather %0d accepted before the second edge after its group's last beat",
+               cycle, beat.group);
       report_error();
     end
     entry.data = beat.expected;
     entry.last = beat.last;
     entry.first = beat.first;
+    entry.clean = beat.replays == '0;
     entry.accepted = cycle;
     entry.group = beat.group;
     expected_queue.push_back(entry);
+    if (beat.first) begin
+      gather_first_edge[beat.group] = cycle;
+    end
     if (mode_model[1]) begin
       for (int s = 0; s < 8; s++) begin
         replay_model[s] = replay_add(replay_model[s], int'(beat.replays[s]));
@@ -330,9 +344,23 @@ module vperm_tb;
   endfunction
 
   // result monitor
+  logic result_held = 1'b0;
+  logic held_last;
+  logic [511:0] held_data;
+
   always @(posedge clk) begin
     expected_t entry;
     int latency;
+    if (!rst_n) begin
+      result_held = 1'b0;
+    end else if (checking && res_valid === 1'b1) begin
+      result_held = 1'b1;
+      held_last = res_last;
+      held_data = res_data;
+    end else if (checking && result_held && (res_last !== held_last || res_data !== held_data)) begin
+      $display("ERROR: cycle %0d res_last or res_data changed while res_valid was low", cycle);
+      report_error();
+    end
     if (checking && res_valid !== 1'b0) begin
       if (res_valid !== 1'b1) begin
         $display("ERROR: cycle %0d res_valid is unknown", cycle);
@@ -345,6 +373,12 @@ module vperm_tb;
         last_progress = cycle;
         results_seen++;
         latency = cycle - 1 - entry.accepted;
+        if (entry.clean && cycle - 1 > entry.accepted + 8 && cycle - 1 > last_presented + 1) begin
+          $display("ERROR: cycle %0d conflict-free result of gather %0d late: taken on edge %0d, previous result after %0d",
+                   cycle, entry.group, entry.accepted, last_presented);
+          report_error();
+        end
+        last_presented = cycle - 1;
         if (latency > max_latency) begin
           max_latency = latency;
         end
@@ -354,6 +388,7 @@ module vperm_tb;
         if (gather_results[entry.group] == 0) begin
           gather_first_result[entry.group] = cycle - 1;
         end
+        gather_last_result[entry.group] = cycle - 1;
         gather_results[entry.group]++;
         if (res_data !== entry.data || res_last !== entry.last) begin
           $display("ERROR: cycle %0d result of gather %0d beat %0d: last %b, expected %b", cycle, entry.group,
@@ -370,6 +405,12 @@ module vperm_tb;
     if (expected_queue.size() > 0 && cycle - last_progress > STALL_CYCLES) begin
       $display("ERROR: cycle %0d no result for %0d cycles, %0d outstanding", cycle, STALL_CYCLES,
                expected_queue.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!traffic_hold && (src_valid || idx_valid) && cycle - last_progress > STALL_CYCLES) begin
+      $display("ERROR: cycle %0d no beat taken for %0d cycles, source %b index %b offered", cycle, STALL_CYCLES,
+               src_valid, idx_valid);
       $display("BENCH FAIL");
       $finish;
     end
@@ -493,7 +534,11 @@ module vperm_tb;
   endtask
 
   // stimulus
-  function automatic int new_group(input int beats, input logic with_last);
+  // A tagged group (tag 1 to 15) holds bytes 0xT0 to 0xT5 and the word's
+  // number in every word, so that a read of another group, row or byte shows.
+  // A held group waits in held_source until release_held.
+  function automatic int new_group(input int beats, input logic with_last, input int tag = 0,
+                                   input logic hold = 1'b0);
     source_beat_t beat;
     int g;
     g = group_count;
@@ -504,16 +549,31 @@ module vperm_tb;
     end
     for (int k = 0; k < beats; k++) begin
       for (int word = 0; word < 8; word++) begin
-        group_data[g][k][64*word +: 64] = next_random();
+        if (tag == 0) begin
+          group_data[g][k][64*word +: 64] = next_random();
+        end else begin
+          group_data[g][k][64*word +: 64] = {16'(8 * k + word), 8'(16 * tag + 5), 8'(16 * tag + 4),
+                                             8'(16 * tag + 3), 8'(16 * tag + 2), 8'(16 * tag + 1), 8'(16 * tag)};
+        end
       end
       beat.data = group_data[g][k];
       beat.last = with_last && k == beats - 1;
       beat.closes = k == beats - 1;
       beat.group = g;
       beat.beat = k;
-      source_queue.push_back(beat);
+      if (hold) begin
+        held_source.push_back(beat);
+      end else begin
+        source_queue.push_back(beat);
+      end
     end
     return g;
+  endfunction
+
+  function automatic void release_held();
+    while (held_source.size() > 0) begin
+      source_queue.push_back(held_source.pop_front());
+    end
   endfunction
 
   function automatic logic [63:0] choose_index(input int beats, input logic [1:0] sew, input int kind);
@@ -640,6 +700,7 @@ module vperm_tb;
   // resets
   function automatic void forget_traffic();
     source_queue.delete();
+    held_source.delete();
     index_queue.delete();
     expected_queue.delete();
     epoch_first_group = group_count;
@@ -828,6 +889,28 @@ module vperm_tb;
       end
     end
     wait_idle();
+
+    // A slow beat in one slice, a fast one, a gap, then fast beats: a slice
+    // that ran ahead must pass on a beat that arrives while its merge input
+    // is full as soon as the input frees.
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        int taken;
+        g = new_group(64, 1'b1);
+        wait_group_loaded(g);
+        taken = index_accepts;
+        add_index_beat(g, 2'd1, conflict_indices(64, 8'(1 << slice)), 1'b0, 1'b0, 1'b1);
+        add_index_beat(g, 2'd1, make_indices(64, 2'd1, KIND_CLEAN), 1'b0, 1'b0, 1'b0);
+        while (index_accepts < taken + 2) begin
+          @(posedge clk);
+        end
+        wait_cycles(gap);
+        for (int k = 0; k < 4; k++) begin
+          add_index_beat(g, 2'd1, make_indices(64, 2'd1, KIND_CLEAN), k == 3, 1'b0, 1'b0);
+        end
+        wait_idle();
+      end
+    end
 
     // random conflicts with stalls
     src_stall_percent = 20;
@@ -1231,6 +1314,115 @@ module vperm_tb;
     check_model_registers("after cfg_rst_n");
   endtask
 
+  // SEW 16 indices that put slice 0's four elements on four rows of bank 0
+  // of a 16-beat group, and every other element on word 0
+  function automatic logic [511:0] slow_slice0_indices(input int step);
+    logic [511:0] indices;
+    indices = '0;
+    for (int e = 0; e < 32; e++) begin
+      if (e < 4) begin
+        indices = set_index(indices, 2'd1, e, 64'(64 * ((step + 2 * e) % 8) + e));
+      end else begin
+        indices = set_index(indices, 2'd1, e, 64'(e % 4));
+      end
+    end
+    return indices;
+  endfunction
+
+  function automatic logic [511:0] same_indices(input logic [1:0] sew, input logic [63:0] index);
+    logic [511:0] indices;
+    indices = '0;
+    for (int e = 0; e < (64 >> sew); e++) begin
+      indices = set_index(indices, sew, e, index);
+    end
+    return indices;
+  endfunction
+
+  // The five counterexamples of the protocol models, at the ports
+  task automatic test_models();
+    int a;
+    int b;
+    int c;
+    int d;
+    int g;
+    int span;
+
+    // next gather dealt to the old group, index stream ahead of its group
+    a = new_group(1, 1'b1, 4'hA);
+    b = new_group(2, 1'b1, 4'hB, 1'b1);
+    add_index_beat(a, 2'd3, same_indices(2'd3, 64'd0), 1'b1, 1'b0, 1'b1);
+    add_index_beat(b, 2'd3, same_indices(2'd3, 64'd8), 1'b1, 1'b0, 1'b1);
+    wait_gather_closed(a);
+    wait_cycles(10);
+    release_held();
+    wait_idle();
+
+    // the same with both groups loaded back to back
+    a = new_group(1, 1'b1, 4'hA);
+    b = new_group(2, 1'b1, 4'hB);
+    add_index_beat(a, 2'd3, same_indices(2'd3, 64'd0), 1'b1, 1'b0, 1'b1);
+    add_index_beat(b, 2'd3, same_indices(2'd3, 64'd8), 1'b1, 1'b0, 1'b1);
+    wait_idle();
+
+    // Slice 0 replays A's gather while slices 1 to 7 release both halves, so
+    // that a release of B is never filed against A.
+    cfg_write_register(ADDRESS_MODE, 32'h2);
+    a = new_group(16, 1'b1, 4'hA);
+    b = new_group(1, 1'b1, 4'hB);
+    c = new_group(1, 1'b1, 4'hC);
+    d = new_group(1, 1'b1, 4'hD);
+    for (int k = 0; k < 6; k++) begin
+      add_index_beat(a, 2'd1, slow_slice0_indices(k), k == 5, 1'b0, k == 0);
+    end
+    add_index_beat(b, 2'd1, same_indices(2'd1, 64'd0), 1'b1, 1'b0, 1'b1);
+    add_index_beat(c, 2'd3, same_indices(2'd3, 64'd0), 1'b1, 1'b0, 1'b1);
+    add_index_beat(d, 2'd2, same_indices(2'd2, 64'd1), 1'b1, 1'b0, 1'b1);
+    wait_idle();
+    check_model_registers("release pointer");
+    check_register(ADDRESS_GROUP, group_value(2'd0, 2'd0, 1'(groups_loaded % 2), 1'(gathers_closed % 2), 0, 0),
+                   "both halves released");
+
+    // slices 1 to 7 run ahead of slice 0 and fill their buffers
+    g = new_group(16, 1'b1, 4'hE);
+    for (int k = 0; k < 20; k++) begin
+      add_index_beat(g, 2'd1, slow_slice0_indices(k), k == 19, 1'b0, k == 0);
+    end
+    wait_idle();
+    check_model_registers("room gate");
+
+    // first beat of a gather on the cycle after its group, in both halves
+    for (int half = 0; half < 2; half++) begin
+      g = new_group(64, 1'b1, 4'h9 + half);
+      add_index_beat(g, 2'd3, same_indices(2'd3, 64'd511), 1'b1, 1'b0, 1'b1);
+      wait_idle();
+      if (gather_first_edge[g] - group_last_edge[g] != 2) begin
+        $display("ERROR: cycle %0d gather %0d started %0d edges after its group, not 2", cycle, g,
+                 gather_first_edge[g] - group_last_edge[g]);
+        report_error();
+      end
+      if (gather_first_result[g] - gather_first_edge[g] != 8) begin
+        $display("ERROR: cycle %0d gather %0d right after its group: result after edge E+%0d, not E+8", cycle, g,
+                 gather_first_result[g] - gather_first_edge[g]);
+        report_error();
+      end
+    end
+
+    // full rate: a conflict-free gather longer than its group
+    g = new_group(64, 1'b1, 4'hF);
+    add_gather(g, 72, SEW_MIXED, KIND_CLEAN, 0);
+    wait_idle();
+    span = gather_last_edge[g] - gather_first_edge[g] + 1;
+    if (span != 72) begin
+      $display("ERROR: cycle %0d 72 conflict-free index beats taken over %0d edges", cycle, span);
+      report_error();
+    end
+    span = gather_last_result[g] - gather_first_result[g] + 1;
+    if (span != 72) begin
+      $display("ERROR: cycle %0d 72 conflict-free results presented over %0d cycles", cycle, span);
+      report_error();
+    end
+  endtask
+
   task automatic test_random();
     int g;
     int length;
@@ -1285,6 +1477,7 @@ module vperm_tb;
       "reset_clk": test_reset_clk();
       "reset_cfg": test_reset_cfg();
       "random": test_random();
+      "models": test_models();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         report_error();
