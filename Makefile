@@ -21,10 +21,10 @@ names:
 	sh tools/check_names.sh
 
 bench-slice:
-	signoff run signoff/vperm_slice.toml --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_slice
+	signoff run signoff/vperm_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_slice
 
 bench-top:
-	signoff run signoff/vperm.toml --only lock,design,bench -j 4 --out $(BUILD_DIR)/signoff/ci/vperm
+	signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/ci/vperm
 
 early-slice: slice-place
 	signoff run signoff/vperm_slice.toml --early $(SLICE_BUILD)/place/vperm_slice.def -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_slice.early
