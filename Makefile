@@ -9,6 +9,7 @@ include flow/synth.mk
 include flow/layout.mk
 include flow/top.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: all ci model signoff signoff-slice signoff-top bench-slice bench-top early-slice early-top names
 

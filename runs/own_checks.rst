@@ -1,0 +1,156 @@
+Own sign-off checks, first runs
+===============================
+
+The project's own checks cover what the sign-off command leaves out: a scan
+shift through every chain, flat timing of the top with its eight slices, and
+the targets that the command does not measure. They run from the repository
+root as ``make scan-shift``, ``make flat-timing`` and ``make targets``
+(``scripts/checks.mk``). These runs took the routed slice (final stage) and
+the placed top, since the top was still being routed and neither level had a
+sign-off run yet.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` traces each chain in the netlist from ``scan_in`` to
+``scan_out``, through buffers and inverters, and at the top through the slice
+netlist at each slice instance. It counts the flops and the inversions (each
+SDFH stage inverts, having only QN). It fails if a chain forks, loops, ends at
+another chain's output, or leaves a scan flop or a slice chain unused. The
+testbench ``tests/cases/scan_shift_tb.sv`` then shifts with ``scan_en`` high
+and both clocks at 100 MHz in four states. It flushes each chain with zeros,
+then sends two walking ones, 32 alternating bits and 64 pseudo-random bits of
+its own, and compares every bit at ``scan_out`` after exactly the traced length.
+The kit's combinational models are used as they are. The flops, latches and
+clock gates come from ``tests/cases/scan_shift_cells.sv``, whose outputs change
+10 ps after the edge so that the zero-delay clock tree cannot race them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains
+     - Flops a chain
+     - Result
+   * - vperm_slice
+     - final
+     - 8
+     - 399 (chain 7: 400)
+     - pass, 533 bits a chain, none wrong
+   * - vperm
+     - place, slices final
+     - 8 through the top and all eight slices, and chain 8
+     - 3,627 to 3,636 (435 or 436 in the top), chain 8: 44
+     - pass, 3,768 to 3,777 bits a chain (chain 8: 7,360), none wrong
+
+Chains 3 and 7 of the top and chain 7 of the slice do not invert, since they
+hold an even number of flops. The slice simulation took about 3 s and the top
+about 11 s.
+
+Two scratch copies of the slice netlist showed that the check fails:
+
+* Scan enable of one flop on chain 2 tied low: the trace passes and the
+  simulation fails, with all 533 bits of chain 2 wrong.
+* Scan inputs of flops 100 and 200 of chain 2 swapped: the trace fails with
+  chain 2 at 299 flops and 100 scan flops on no chain.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top netlist with the slice netlist,
+reads the top's SPEF and each slice's by its instance path, and reads the
+top's SDC in one mode a session. It reports the worst slack over all path
+groups for setup at SS and hold at SS and FF, next to the levels' own figures
+from their sign-off reports, and fails on negative slack, a missing input or
+a loaded net without parasitics. Nets without a load (tie cells, unused carry
+outputs and inputs) have no wire and do not count. The launcher is
+``tools/flat_timing.sh``.
+
+Until the sign-off runs write their parasitics, the script was run on
+parasitics of our own: an extraction of the routed slice and an estimate from
+the top's placement. The top has no clock tree yet, so its propagated clock
+latency is several nanoseconds and the slacks mean nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Loaded nets without parasitics
+   * - func
+     - -9,022
+     - -9,291
+     - -6,814
+     - 4
+   * - shift
+     - -6,104
+     - -9,291
+     - -6,744
+     - 4
+
+The four nets without parasitics are the top's tie nets, which the placement
+estimate leaves out. Both modes fail, as they should on this input, and a run
+without the sign-off netlists failed at once on the missing input.
+
+Targets
+-------
+
+``scripts/check_targets.py`` prints one line a target and exits non-zero on a
+failure or a missing input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Result
+   * - Slice utilization, synthesized netlist in the floorplan outline
+     - 2,231 um² in 4,392 um², 0.508
+     - pass
+   * - Slice utilization as placed (final)
+     - 3,029 um², 0.690
+     - pass
+   * - Slice near-square
+     - 97.848 x 83.160 um, aspect 1.18
+     - pass
+   * - Top about 2:1, long axis west to east (place)
+     - 438.318 x 209.520 um, 2.09
+     - pass
+   * - Channels between slices
+     - 5.832 um between columns, 4.960 um between rows
+     - pass
+   * - SLVT share, slice final
+     - 300 of 21,775 cells, 1.4%
+     - pass
+   * - SLVT share, top
+     - no final netlist (5.9% at place)
+     - fail
+   * - Decoded-request register to bank address registers in one cycle
+     - 112 of 112 fed by logic alone, 96 also from the pending mask
+     - pass
+   * - Clock skew and insertion delay, IR drop, each level
+     - no sign-off report
+     - fail
+   * - Workload
+     - no sign-off report of the top (the bench runs give 8 cycles, 512 bits
+       a cycle, 64 cycles a load)
+     - fail
+
+The 16 bank address bits that the pending mask does not feed are the half
+bits of the rows, which come from the decoded request alone.
+
+A scratch slice netlist with an extra flop ahead of one bank address register
+failed the one-cycle check on that register, and a copy of the top's bench
+report with a latency of 10 cycles failed the latency target.
+
+Open items
+----------
+
+* The flat timing and the clock, IR drop and workload targets wait for the
+  sign-off runs of both levels, and the SLVT share of the top for its final
+  netlist.
+* The top's slice clock pins of one row are to be within 20 ps. No check
+  measures that yet.

@@ -1,0 +1,43 @@
+# The project's own sign-off checks, run from the repository root after the
+# layouts and the sign-off runs of both levels
+
+CHECKS_DIR := $(BUILD_DIR)/own-checks
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+FLAT_TIMING ?= tools/flat_timing.sh
+
+latest_netlist = $(firstword $(wildcard $(foreach stage,final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
+SCAN_SLICE_NETLIST ?= $(call latest_netlist,vperm_slice)
+SCAN_TOP_NETLIST ?= $(call latest_netlist,vperm)
+
+.PHONY: scan-shift flat-timing targets
+
+# scan shift through every chain, the slice alone and the top with its slices
+scan-shift:
+	python3 scripts/scan_shift.py --top vperm_slice --netlist $(or $(SCAN_SLICE_NETLIST),build/vperm_slice/final/vperm_slice.v) \
+		--out $(CHECKS_DIR)/scan_slice --sim "$(SIM)"
+	python3 scripts/scan_shift.py --top vperm --netlist $(or $(SCAN_TOP_NETLIST),build/vperm/final/vperm.v) \
+		--netlist $(or $(SCAN_SLICE_NETLIST),build/vperm_slice/final/vperm_slice.v) \
+		--out $(CHECKS_DIR)/scan_top --sim "$(SIM)"
+
+# flat timing from the sign-off runs' netlists and parasitics, both modes
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/vperm/layout/final.v
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/vperm_slice/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vperm/parasitics
+FLAT_SLICE_PARASITICS ?= $(SIGNOFF_OUT)/vperm_slice/parasitics
+
+flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	failed=0; for mode in func shift; do \
+		MODE=$$mode OUT_DIR=$(abspath $(CHECKS_DIR))/flat THREADS=4 \
+		TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
+		TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_PARASITICS))/slow.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_PARASITICS))/fast.spef \
+		SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_PARASITICS))/slow.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_PARASITICS))/fast.spef \
+		$(FLAT_TIMING) > $(CHECKS_DIR)/flat_$$mode.log 2>&1; \
+		status=$$?; sed -n '/^check /,/^drivers without/p' $(CHECKS_DIR)/flat_$$mode.log; grep '^FLAT' $(CHECKS_DIR)/flat_$$mode.log || tail -5 $(CHECKS_DIR)/flat_$$mode.log; \
+		[ $$status -eq 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# targets that the sign-off command does not measure
+targets:
+	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(BUILD_DIR)/vperm \
+		--slice-report $(SIGNOFF_OUT)/vperm_slice/report.json --top-report $(SIGNOFF_OUT)/vperm/report.json
