@@ -37,7 +37,7 @@ $(BUILD_DIR)/%/synth/synth.v: constraints/%.sdc tools/synth.tcl $(RTL_FILES)
 	cat $(@D)/counts.txt
 
 # equivalence of the slice netlist with its RTL
-equiv: $(BUILD_DIR)/vperm_slice/equiv/passed
+equiv: $(BUILD_DIR)/vperm_slice/equiv/passed slice-equiv
 
 $(BUILD_DIR)/vperm_slice/equiv/passed: $(BUILD_DIR)/vperm_slice/synth/synth.v tools/equiv.sh
 	rm -f $@

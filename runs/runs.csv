@@ -1,3 +1,10 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 slice_place_first,place,0.037,0.000,-0.006,0,,2025
 slice_clock_first,clock,-0.005,-0.020,-0.185,,,
+slice_place_iq24,place,0.044,0.000,0.008,,,2718
+slice_clock_macro_buffers,clock,0.071,0.000,0.010,,,2922
+slice_route_first,groute,0.096,0.000,0.010,0,,3020
+slice_route_first,route,0.093,0.000,0.011,,0,3029
+slice_route_first,final,0.093,0.000,0.011,,0,3029
+top_place_first,place,-0.027,-0.050,0.008,16,,3024
+top_place_first,groute,0.017,0.000,,16,,3024

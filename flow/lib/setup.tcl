@@ -5,11 +5,14 @@ set lib_dir $platform_dir/lib/NLDM
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set repo_dir [file dirname $flow_dir]
 
+# The place-and-route tool's own commands stand behind procs in tools/.
+source $repo_dir/tools/layout_hooks.tcl
+
 # threads
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# corner and threshold voltages
-set corner SS
+# corner and threshold voltages; layout runs at SS, views at each corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set vt_tags {R L SL}
 set vt_names {RVT LVT SLVT}
 
@@ -24,17 +27,31 @@ proc read_layouts {macros} {
   }
 }
 
-proc read_libraries {macros} {
-  global lib_dir corner vt_names
+proc read_corner_libraries {macros corner {scene ""}} {
+  global lib_dir vt_names
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $vt_names {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+      read_liberty {*}$options [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$options $lib_dir/$macro.lib
   }
+}
+
+proc read_libraries {macros} {
+  global corner
+  read_corner_libraries $macros $corner
+}
+
+# Repair behind the tree sees the slow corner for setup and the fast one
+# for hold in one session.
+proc read_repair_libraries {macros} {
+  define_corners slow fast
+  read_corner_libraries $macros SS slow
+  read_corner_libraries $macros FF fast
 }
 
 # Cells that the kit bars for pin access, and flops without a scan twin.
@@ -46,6 +63,14 @@ proc set_kit_dont_use {} {
 proc read_wire_values {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+}
+
+# Wires extracted from the routed layout, handed to the timer as SPEF
+proc read_extracted_wires {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 proc stage_dir {stage} {

@@ -228,4 +228,8 @@ set scan_enable_port scan_en
 set scan_skip_patterns {*sync*}
 source $flow_dir/scan/swap.tcl
 
+# checks
+check_macros $macro_master
+check_supplies {VDD VSS}
+
 save_stage floorplan

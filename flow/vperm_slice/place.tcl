@@ -5,6 +5,8 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 open_stage floorplan
 set reports [stage_dir place]
 file mkdir $reports
+check_macros $macro_master
+check_supplies {VDD VSS}
 
 # first placement and scan chains
 set placement_density 0.65
@@ -14,14 +16,22 @@ set scan_stripe_count 16
 set scan_in_format {scan_in[%d]}
 set scan_out_format {scan_out[%d]}
 source $flow_dir/scan/stitch.tcl
+check_constraints
 
 # placement
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 improve_placement
+
+# checks
 check_placement -verbose
+check_macros $macro_master
+check_supplies {VDD VSS}
+check_constraints
 
 # timing
 estimate_parasitics -placement
