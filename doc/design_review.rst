@@ -3,13 +3,15 @@ Design review
 
 The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete case worked through the plan,
-and the plan now carries its fix. R11 was found while the slice's port table
-was written. Timing and area figures in the cases are estimates, since no
-flow or simulation had run.
+and the design carries its fix. R11 was found while the slice's port table
+was written, and R12 to R14 while the plan's figures were derived. The
+figures in the failing cases are the review's estimates, since no flow or
+simulation had run. Figures in the fixes are measured, and each names the
+run record or document that gives it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 34 8 32 21
 
    * - Id
      - Failing case
@@ -24,8 +26,8 @@ flow or simulation had run.
      - high
      - Load and read half pointers, and a draining state entered when the
        top accepts a gather's last index beat.
-     - ``+test=tables``, and ``model/group_handover.m`` with its
-       counterexample kept as a test
+     - ``+test=tables``, ``+test=models``, and ``model/group_handover.m``,
+       which fails without the draining state
    * - R2
      - The last source beat is accepted at S, and the fourth slice of a row
        writes it at S+5. Marking the half loaded only then puts an index
@@ -33,21 +35,28 @@ flow or simulation had run.
        gather keeps the slip.
      - high
      - A slice marks the half loaded when its write register holds the
-       last beat (S+4). The top marks it at S+1 and accepts the first index
-       beat no earlier, so the boundary beat takes 8 cycles.
-     - ``+test=workload``, latency figure over gathers that start right
-       after their group (at most 9)
+       last beat (S+4). The top accepts the first index beat on the second
+       edge after the last source beat (S+2), so the boundary beat takes 8
+       cycles, as the workload run measures (doc/verification.rst,
+       Results).
+     - ``+test=workload`` (``latency_cycles`` at most 9,
+       ``boundary_latency_cycles``), ``+test=models``, and
+       ``model/slice_pick.m``, which fails with the slice's flag four edges
+       late
    * - R3
      - Back-to-back 64-beat groups and 64-beat gathers. The half is
        released some cycles after the last index beat, and the next group
        then needs 64 more cycles, so 128 result beats take about 134 cycles
        (489 bits a cycle).
      - medium
-     - None to the design, which would need a third half. The
-       specification states 512 bits a cycle for gathers at least six beats
-       longer than their group, and the equal-length rate separately.
-     - ``+test=workload``, result rate on gathers of 70 beats or more per
-       64-beat group (512) and the equal-length rate
+     - None to the design, which would need a third half. Two such gathers
+       take 135 cycles, since the first index beat waits for the second
+       edge after the group's last beat, and the workload run measures 485
+       bits a cycle. Gathers at least seven beats longer than their group
+       (71 beats or more) run at 512 bits a cycle (plan, "Turnaround
+       between groups").
+     - ``+test=workload``, ``result_bits_per_cycle`` on 72-beat gathers
+       (512) and ``equal_length_bits_per_cycle`` (485)
    * - R4
      - Final drop. A slice that counts its own source beats sees 63 of a
        64-beat group when the first generated beat arrives, so at SEW 64
@@ -55,7 +64,7 @@ flow or simulation had run.
        only.
      - medium
      - For a generated beat the top puts the group's beat count on
-       ``deal_range``, within the deal's 79 wires.
+       ``deal_range``, within the deal's 78 wires in.
      - Final-drop test with generated indices that reach the last beat of
        a group just loaded (pending until the drop is built)
    * - R5
@@ -67,8 +76,8 @@ flow or simulation had run.
      - The ``cfg_clk`` front end owns ``cfg_ack``, requests cross as
        toggles served once, and the front end completes an in-flight
        transfer itself while ``clk`` is in reset and holds new ones.
-     - ``+test=reset_clk`` and ``+test=reset_cfg``, each reset alone in mid-traffic and an access in
-       the first cycle after each reset ends
+     - ``+test=reset_clk`` and ``+test=reset_cfg``, each reset alone in
+       mid-traffic and an access in the first cycle after each reset ends
    * - R6
      - A group without ``src_last``. Beat 64 maps to row 32, wraps to row 0
        and overwrites beat 0, and a count of 65 lets index 2048 at SEW 16
@@ -82,33 +91,41 @@ flow or simulation had run.
        stops at the vias onto them, so the drop along M6 between two M7
        taps is in neither (0.3% at a 20 um pitch, 1.3% at 40 um).
      - medium
-     - M7 straps at a 20.8 um pitch with a fixed offset, the slice's check
-       fed at those crossings, the top's check drawing each slice's power
-       at its pins.
-     - IR checks of both levels in sign-off, with the pitch recorded
+     - M7 straps at 20.544 um, a fifth of the column pitch, with VDD at
+       7.200 + 20.544k um from each column's west edge
+       (runs/top_place_first.rst). The slice's check is fed at those
+       crossings and the top's draws each slice's power at its pins. The
+       drop along M6 between taps is 0.40% (estimate).
+     - ``scripts/check_top_floorplan.py`` (strap pitch, offset, pairs and
+       tracks), and the IR checks of both levels in sign-off
    * - R8
      - Four pairs of macros with 7 um channels make a 94.9 um row, which
        leaves 0.1 um of a 95 um slice for joints and margins, and a 2 um
        halo would take 4 um of each channel.
      - medium
-     - Slice of about 99 x 91 um, halos of 0.5 um, rings over the macros.
-     - ``scripts/check_floorplan`` in CI (outline, halos, channel widths)
-       and the first placement's utilization
+     - Pairs 1 um apart with the outer macros flush with the edge, halos of
+       0.5 um, rings over the macros. The slice is 97.848 x 83.160 um and
+       its synthesized cells fill 0.508 of the core less the macros
+       (runs/slice_place_iq24.rst).
+     - ``scripts/check_floorplan.py`` (utilization, macro channels and
+       edges, halos) and ``scripts/check_targets.py``
    * - R9
      - A repeater stage between a slice and its skid buffer. When the
        merge stalls, one beat is in the stage and two in the buffer, and a
        third was launched on a ready computed at one entry.
      - medium
      - Two entries plus one for each register stage on that path, or the
-       spare stage on the deal path only.
-     - ``+test=conflict``, one slice replaying heavily while the others
-       run ahead
+       spare stage on the deal path only. The placed top needs no stage
+       (runs/top_place_first.rst), so each skid buffer has two entries.
+     - ``+test=conflict``, one slice replaying heavily while the others run
+       ahead
    * - R10
      - The slice ports were prose with a deal width of "at most 80", so
        pin and track budgets could not be checked.
      - low
      - A slice port table with widths, edges and layers.
-     - ``scripts/check_floorplan`` against the port table
+     - ``scripts/check_floorplan.py`` (pin edges, layers and source
+       partners)
    * - R11
      - The slice's source port carried a five-bit row. Beats ``2r`` and
        ``2r+1`` have the same row, and without the beat's parity a slice
@@ -118,5 +135,33 @@ flow or simulation had run.
      - The port carries ``src_in_beat[5:0]``, the beat number in its
        group, and the row is ``{half, beat[5:1]}``. The source port grows
        to 521 wires.
-     - ``+test=conflict`` and ``+test=sew``, reading both bank sets of every pair, and
-       ``scripts/check_floorplan`` against the port table
+     - ``+test=conflict`` and ``+test=sew``, reading both bank sets of
+       every pair, and ``scripts/check_floorplan.py``
+   * - R12
+     - A west strip of about 25 um and an east strip of about 20 um beside
+       four 99 um columns and three 5 um channels make 456 um, not the
+       440 um given for the top.
+     - low
+     - Strips sized by their contents. The top is 435.024 x 209.520 um
+       (aspect 2.08), with strips of 15.984 um west and 13.032 um east
+       (runs/top_place_first.rst).
+     - ``scripts/check_top_floorplan.py`` (outline, aspect, channels) and
+       ``scripts/check_targets.py``
+   * - R13
+     - A 91 um slice with two 28 um macro rows leaves a 35 um band, not
+       about 39 um, and the source pins of each side would need most of
+       its M4 and M6 tracks.
+     - low
+     - The band is 26.2 um at the slice's 83.160 um height
+       (runs/slice_place_iq24.rst). The source pins take M4 in the band
+       and M6 along the whole edge.
+     - ``scripts/check_floorplan.py`` (pin edges and layers) and the
+       slice's routing (runs/slice_route_first.rst)
+   * - R14
+     - The deal was listed as 79 wires in and one out, but its fields
+       (valid, last, gen, half, two SEW bits, 64 element bits and 8 range
+       bits) make 78 in.
+     - low
+     - 78 wires in and ``deal_credit`` out, 79 in all, as in the RTL and
+       the plan's slice port table.
+     - ``scripts/check_floorplan.py`` (every port placed on its edge)

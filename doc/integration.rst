@@ -1,12 +1,13 @@
 Integration of vperm
 ====================
 
-``vperm`` is a hard block of 440 x 225 um, routed on M1 to M7, with eight
-``vperm_slice`` instances and 128 ``fakeregfile_64x64`` macros inside. It is
-delivered in two revisions with the same outline, pins, macro placement and
-power grid. The chip places one beside each core's vector register file, with
-the read ports to the west and the write-back to the east. The function of
-every port is given in "Interface of vperm".
+``vperm`` is a hard block of 435.024 x 209.520 um
+(runs/top_place_first.rst), routed on M1 to M7, with eight ``vperm_slice``
+instances and 128 ``fakeregfile_64x64`` macros inside. It is delivered in two
+revisions with the same outline, pins, macro placement and power grid. The
+chip places one beside each core's vector register file, with the read ports
+to the west and the write-back to the east. The function of every port is
+given in "Interface of vperm".
 
 Ports and edges
 ---------------
@@ -71,14 +72,15 @@ Power
 -----
 
 The supply pins are the block's M7 straps, ``VDD`` and ``VSS``, which run
-north to south over the whole block. They come in pairs at a 20.8 um pitch,
-each strap 1.024 um wide, with the ``VDD`` strap at x = 23.232 + 20.8k um
-from the block's west edge and the ``VSS`` strap 1.28 um east of it. The
-chip's grid must land on every strap, with its M8 straps no more than 36 um
-apart. The block's own IR check is fed at such landings. Within the block,
-static drop is held to 3% (1.0% in the slices and 2.0% at the top) at 1.5 mW
-a macro. The drop in the chip's grid above M7 is the chip's own. We estimate
-the block at about 260 mW, of which 192 mW is the macros.
+north to south over the whole block. They come in pairs at a 20.544 um
+pitch, each strap 1.024 um wide, with the ``VDD`` strap at x = 2.640 +
+20.544k um from the block's west edge and the ``VSS`` strap 1.28 um east of
+it (runs/top_place_first.rst). The chip's grid must land on every strap,
+with its M8 straps no more than 36 um apart. The block's own IR check is fed
+at such landings. Within the block, static drop is held to 3% (1.0% in the
+slices and 2.0% at the top) at 1.5 mW a macro. The drop in the chip's grid
+above M7 is the chip's own. We estimate the block at about 260 mW, of which
+192 mW is the macros.
 
 Hand-off views
 --------------
@@ -119,6 +121,6 @@ are the same, so either drops into the same slot.
 
 Software and test tell them apart by the revision field, bits [7:0] of the
 ``ID`` register at address 0x00. It reads 0x00 in the base and 0x01 in the
-final drop, so ``ID`` resets to 0x5650_1800 and 0x5650_1801 with the chosen
-queue depth of 24. The base refuses a beat with ``idx_gen`` high, returns an
+final drop, so ``ID`` resets to 0x5650_1800 and 0x5650_1801 with the queue
+depth of 24. The base refuses a beat with ``idx_gen`` high, returns an
 all-zero result for it and sets ``STATUS.gen_refused``.

@@ -197,9 +197,9 @@ beat every cycle, 512 result bits a cycle, as long as the index stream of a
 gather keeps going. Between groups there is a turnaround: a half can take a
 new group only after every slice has released it. For back-to-back gathers
 that each read a 64-beat group and are exactly 64 beats long, one group
-therefore takes about 67 cycles (134 cycles for two groups), which the
-workload test measures and prints. A gather at least six beats longer than
-its group runs at the full rate.
+therefore takes about 68 cycles (135 cycles for two groups), which the
+workload test measures and prints. A gather at least seven beats longer
+than its group runs at the full rate.
 
 Bank conflicts and replay
 -------------------------

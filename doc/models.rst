@@ -213,7 +213,7 @@ The full-rate runs also fix two sizes. Counting a credit from the dealt
 register to the top's counter, a slice needs four credits to take a set
 every cycle (a queue of three fails). The RTL counts from the
 accept edge and registers ``deal_credit`` once more at the top, so it needs
-six, well under ``IQ_DEPTH`` of 16. The result buffer needs four places
+six, well under ``IQ_DEPTH`` of 24. The result buffer needs four places
 (the output register and three entries), because a reservation lasts from
 the final pick to the edge at which the beat leaves. ``vperm_result_buffer``
 has four.
@@ -299,7 +299,7 @@ conflict-free slice loses every fourth cycle to room, since a reservation
 is held from the final pick (edge 4) until the beat leaves (edge 7). The
 trace is four deals on consecutive edges with ``res_ready`` high. The test
 is the workload run: a 64-beat group and a conflict-free gather of at
-least 70 beats, which must give ``result_bits_per_cycle`` of 512.
+least 71 beats, which must give ``result_bits_per_cycle`` of 512.
 
 Points for the specification and the RTL
 ----------------------------------------

@@ -16,9 +16,12 @@ The unit is built in ASAP7 at 900 MHz in two levels. The slice
 result bytes ``8s`` to ``8s+7`` and keeps a full copy of both group halves in
 sixteen ``fakeregfile_64x64`` macros, so that it never waits for another
 slice. The top holds the ports, the index decode and deal, the group control,
-the result merge and the register port. We estimate 22,000 cells for each
-slice and 14,000 for the top, about 190,000 placed cells with 128 macros. The
-first synthesis replaces these estimates.
+the result merge and the register port. The slice synthesizes to 15,211
+cells (5,900 um² with its macros) and the top to 12,635, 134,323 cells in
+all (runs/synthesis.rst). The routed slice has about 24,000 cells without
+fill, most of the growth being hold buffers (runs/slice_route_first.rst), and
+the placed top about 22,500 cells besides its taps and endcaps
+(runs/top_place_first.rst).
 
 What is seen at the ports and in the registers is specified in "Interface of
 vperm" and is not repeated here.
@@ -221,8 +224,11 @@ index port register.
 
 Without conflicts the result of the index beat accepted at edge 0 is
 presented after edge 8, 8 cycles against the 9 that the specification
-allows. The spare cycle is kept for one repeater stage on the deal or the
-result path, should placement need one (see "Budgets").
+allows, and the workload run measures 8 (doc/verification.rst, Results). The
+spare cycle is kept for one repeater stage on the deal or the result path.
+The placed top needs none, since the deal to ``u_slice_3`` and the slice
+results to the skid buffers keep about 0.22 ns on global routes
+(runs/top_place_first.rst).
 
 The source runs through each row of slices, one register a hop. With the
 last beat of a group accepted at edge S:
@@ -233,22 +239,24 @@ last beat of a group accepted at edge S:
    * - Edge
      - Event
    * - S
-     - Source port register holds the beat
+     - Source port register holds the beat, top's half state is loaded
    * - S+1
-     - Write register of ``u_slice_0`` and ``u_slice_4``, top marks the half
-       loaded
+     - Write register of ``u_slice_0`` and ``u_slice_4``, ``idx_ready``
+       rises
    * - S+2
      - Those slices write their macros, ``u_slice_1`` and ``u_slice_5`` hold
-       the beat
+       the beat, the first index beat is accepted
    * - S+4
      - ``u_slice_3`` and ``u_slice_7`` hold the beat and mark the half loaded
    * - S+5
      - ``u_slice_3`` and ``u_slice_7`` write their macros
 
-The first index beat of a gather can be accepted at S+1. It reaches the
-decoded-request register of ``u_slice_3`` at S+4, where that slice already
-counts the half as loaded, and its read is latched at S+6, one edge after the
-write at S+5. The boundary beat therefore takes 8 cycles too.
+The first index beat of a gather is accepted at S+2 at the earliest, the
+second edge after the group's last source beat. It reaches the
+decoded-request register of ``u_slice_3`` at S+5, one edge after that slice
+counts the half as loaded, and its read is latched at S+7, two edges after
+the write at S+5. The boundary beat therefore takes 8 cycles too, as the
+workload run measures.
 
 Flow control
 ------------
@@ -258,9 +266,10 @@ load half pointer and a read half pointer. A half goes from empty to loading
 with its first source beat and to loaded with its last (``src_last``, or the
 64th beat). It goes to draining when the top accepts the last index beat of
 its gather, and the read pointer then moves to the other half. ``src_ready``
-and ``idx_ready`` are registers computed from the state after each edge.
-``idx_ready`` needs the read half loaded, since the range flags need its
-beat count, and a credit for every slice.
+and ``idx_ready`` are registers. ``src_ready`` is computed from the state
+after each edge. ``idx_ready`` needs the read half loaded, since the range
+flags need its beat count, and a credit for every slice. It looks at the
+half's state before the edge, so it rises one edge after the half is loaded.
 
 Each slice has a credit counter at the top that starts at ``IQ_DEPTH``. An
 accepted index beat takes one credit from every slice, because every beat
@@ -291,13 +300,13 @@ Slice ports
      - ``src_in_valid``, ``src_in_last``, ``src_in_half``,
        ``src_in_beat[5:0]``, ``src_in_data[511:0]``
      - 521 in
-     - west, over the band
-     - M4, M6
+     - west
+     - M4 in the band, M6 along the edge
    * - Source out
      - ``src_out_*``, the same, straight from the write register
      - 521 out
      - east, at the heights of ``src_in_*``
-     - M4, M6
+     - as ``src_in_*``
    * - Deal
      - ``deal_valid``, ``deal_last``, ``deal_gen``, ``deal_half``,
        ``deal_sew[1:0]``, ``deal_element[63:0]``, ``deal_range[7:0]`` in,
@@ -321,9 +330,9 @@ Slice ports
      - north
      - M5
 
-The source port carries the beat number ``src_in_beat[5:0]`` (0 to 63 in its
-group) rather than a five-bit row, because the slice needs the beat's parity
-to choose banks 0 to 7 or 8 to 15. The row is ``{half, beat[5:1]}``.
+The source port carries the beat number ``src_in_beat[5:0]`` (0 to 63 in
+its group) rather than a five-bit row, because the slice needs the beat's
+parity to choose banks 0 to 7 or 8 to 15. The row is ``{half, beat[5:1]}``.
 ``src_in_last`` is set on the group's last beat, the 64th included. The top's
 source port register drives ``u_slice_0`` and ``u_slice_4``, and each slice's
 ``src_out_*`` drives the next slice of its row.
@@ -363,11 +372,13 @@ Uncertainty is 35 ps for setup and 8 ps for hold. Setup is signed off at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The ``clk`` pin is on the
 south edge. The top's clock tree reaches the eight slice ``clk`` pins, each on
 the slice's north edge, and the flops in the strips. Each slice has its own
-tree, built once, whose insertion delay is part of its timing view. The
-source hop from one slice's ``src_out_*`` flops to the next slice's write
-register has almost no logic, so the top's tree keeps the slice pins of one
-row within 20 ps of each other, and hold on the hop is repaired inside the
-slice.
+tree of SLVT buffers, built once, whose insertion delay (176 to 190 ps at
+SS, 14 ps of skew) is part of its timing view. Each macro's clock pins are
+driven by a buffer of their own at the level of the leaf buffers
+(runs/slice_clock_macro_buffers.rst). The source hop from one slice's
+``src_out_*`` flops to the next slice's write register has almost no logic,
+so the top's tree keeps the slice pins of one row within 20 ps of each
+other, and hold on the hop is repaired inside the slice.
 
 The register port crosses between the clocks as toggles through two-flop
 synchronizers (``vperm_sync``). The address and data that a toggle qualifies
@@ -398,9 +409,12 @@ the top, ``scan_in[i]`` (``i`` = 0 to 7) enters chain ``i`` of ``u_slice_0``,
 each slice's ``scan_out[i]`` feeds the next slice's ``scan_in[i]``, and
 ``u_slice_7`` drives ``scan_out[i]``. The layout flow stitches the top's own
 ``clk`` flops into the same eight chains. Chain 8 holds the ``cfg_clk`` flops
-alone, and ``scan_out[8]`` is tied low in the RTL. We estimate about 330 flops
-for each slice chain and 3,100 for each top chain, 31 us a load at 100 MHz.
-The hop from ``u_slice_3`` to ``u_slice_4`` crosses between the rows.
+alone, and ``scan_out[8]`` is tied low in the RTL. A slice chain holds 399
+or 400 flops (runs/slice_place_iq24.rst). A top chain holds 435 or 436 of the
+top's flops ahead of the slices, 3,627 to 3,636 in all, and chain 8 holds 44
+(runs/top_place_first.rst, runs/own_checks.rst), so a load takes 37 us at
+100 MHz. The hop from ``u_slice_3`` to ``u_slice_4`` crosses between the
+rows.
 
 Floorplan
 ---------
@@ -410,60 +424,56 @@ Slice
 
 The sixteen macros (8.36 x 28 um, pins on one long side in M4) stand in two
 rows of eight along the north and south edges. In each row four pairs face
-each other across a 7 um pin channel, one macro of each pair mirrored, and
-each pair is banks ``j`` and ``j+8``, which share write data. The width comes
-from the rows:
+each other across a 7 um pin channel, and each pair is banks ``j`` and
+``j+8``, which share write data. In the north row bank ``j`` is MY and bank
+``j+8`` R0, and in the south row they are R180 and MX, so that both pin
+edges of a pair face its channel and the read data pins lie next to the
+band. Pairs stand 1 um apart and the outer macros are flush with the core
+edge, which makes the row, and the slice, 97.848 um wide on the site grid.
+Macro halos are 0.5 um, which keeps 6 um of each channel for cells, and
+macro rings go over the macros.
 
-* four pairs: 4 x (8.36 + 7 + 8.36) = 94.9 um
-* three joints between pairs, two 0.5 um halos each: 3.0 um
-* a 0.5 um halo at each end: 1.0 um
-
-That is 98.9 um, so the slice is 99 um wide. Macro halos are 0.5 um, which
-keeps 6 um of each channel for cells, and macro rings go over the macros.
-
-The height comes from the 51% rule, with utilization taken as standard-cell
-area over the core less the macros:
+The height comes from the 51% rule, with utilization taken as the
+synthesized standard-cell area over the core less the macros:
 
 ::
 
-   H = (N * a / 0.51 + 16 * A_m) / W
-     = (22,000 * 0.12 / 0.51 + 16 * 234.1) / 99
-     = (5,176 + 3,745) / 99 = 90.1 um
+   H = (A / 0.51 + 16 * A_m) / W
+     = (2,231 / 0.51 + 16 * 234.1) / 97.848
+     = (4,375 + 3,745) / 97.848 = 83.0 um
 
-Here ``N`` is the estimated cell count and ``a`` an estimated mean cell area
-of 0.12 um², from about 2,600 flops at 0.29 um² (a 1.08 x 0.27 um flop) and
-19,400 other cells at about 0.095 um². Rounded up to whole 0.27 um rows, the
-slice is 99 x 91 um (aspect 1.09). This is an estimate, and the first
-synthesis replaces ``N * a`` with its measured area. Each 1,000 cells moves the
-height by 2.4 um.
+Rounded up to whole 0.27 um rows, that is 308 rows, and the slice is
+97.848 x 83.160 um (aspect 1.18, runs/slice_place_iq24.rst). Each 100 um² of
+synthesized cells moves the height by about 2 um. Placement brings the
+utilization to 0.619 and routing to 0.690 (runs/slice_route_first.rst).
 
-The band between the macro rows is 91 - 2 x 28 = 35 um. It holds the write
-register, the queue, the pick, the final OR and the result buffer. Each
-channel has 6 um between halos, 168 um² of rows, and holds the two banks'
-address registers, hold buffers, write-mask ties and the first crossbar
-level, about 105 um² of cells (estimate, 63%). The band then takes the
-remaining 2,640 - 8 x 105 = 1,800 um² in 3,465 um² (52%).
+The band between the macro rows is 26.2 um. It holds the write register, the
+queue, the pick, the final OR and the result buffer. Each channel holds the
+two banks' address registers, hold buffers, write-mask ties and the first
+crossbar level. Global routing of the slice ends without overflow, and its
+fullest layers are M6 (63%) and M4 (59%), which carry the source bus
+(runs/slice_route_first.rst).
 
-Each channel mouth carries about 185 vertical wires (64 write data, 14
-address and enable, about 40 serve and byte select, 64 pair output, clock),
-against 194 M3 and 145 M5 tracks in the channel. The macros block M1 to M4
-only, so the M5 tracks over them add to this.
-
-The 521 source pins on each side sit over the band. Taking every second
-track, 35 um gives 364 M4 and 273 M6 sites, 637 in all, or about 590 after
-the M6 straps, so the pins use about 88% of them. The 169 north pins use 16%
-of the 1,031 M5 sites on the 99 um edge. Each ``src_in`` bit and its
-``src_out`` bit share a height and a layer, so a row passes the bus straight
-through.
+The 521 source pins of each side take M4 in the band and M6 along the whole
+edge, over the macros too, where M6 is free. The band alone holds too few
+tracks for them at every second track (runs/slice_place_first.rst). Each
+``src_in`` bit and its ``src_out`` bit share a height and a layer, so a row
+passes the bus straight through. The 169 north pins take M5 along the north
+edge.
 
 Top
 ~~~
 
-The top is 440 x 225 um (aspect 1.96), long axis west to east, on M1 to M7.
-The slices stand in two rows of four on a column pitch of 104 um (99 um plus a
-5 um channel). The north row (``u_slice_0`` to ``u_slice_3``) is R0 and the
-south row (``u_slice_4`` to ``u_slice_7``) is mirrored about X, so that every
-slice's north edge faces the die edge.
+The top is 435.024 x 209.520 um (aspect 2.08), long axis west to east, on M1
+to M7 (runs/top_place_first.rst). The slices stand in two rows of four on a
+column pitch of 102.72 um, the slice width and a channel of about 5 um
+rounded to a whole multiple of 0.96 um, which leaves 4.872 um between
+columns and 4.960 um between the rows. The multiple of 0.96 um keeps every
+slice on the same M5 track offset and lets five M7 strap pitches of whole
+tracks fill each column. The
+north row (``u_slice_0`` to ``u_slice_3``) is R0 and the south row
+(``u_slice_4`` to ``u_slice_7``) is mirrored about X, so that every slice's
+north edge faces the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -472,31 +482,57 @@ slice's north edge faces the die edge.
      - Parts
      - Total
    * - West to east
-     - west strip 16 + 4 x 99 + 3 x 5 + east strip 13
-     - 440 um
+     - west strip 15.984 + 3 x 102.720 + 97.848 + east strip 13.032
+     - 435.024 um
    * - South to north
-     - south strip 19 + 91 + 5 + 91 + north strip 19
-     - 225 um
+     - south strip 19.016 + 83.160 + 4.960 + 83.160 + north strip 19.224
+     - 209.520 um
+
+The north row stands on a multiple of 0.192 um, so that its M4 and M6
+source pins lie on the top's tracks. A mirrored slice cannot have both on
+track, since the kit's M4 and M6 track offsets differ by 4 nm, and the south
+row keeps its M6 pins on track, two thirds of the source pins.
 
 The west strip holds the input port registers, the decode, the dealt
-registers and the group control: about 1,650 flops and 4,000 other cells,
-1,000 um² (estimate), 28% of 16 x 225 um. Its M5 and M7 tracks (333 and 250)
-carry the 316 deal wires of each row north or south. The east strip holds the
-sixteen skid entries, the merge and the result port register, about 850 um²
-(estimate), 29% of 13 x 225 um. The north and south strips carry each row's
-deal, result, control and scan wires. Across the worst cut, just east of the
-west strip, that is 4 x 79 deal, 4 x 4 control, 8 scan and 2 reset and
-enable wires, 342 in all, against 395 M4 and 296 M6 tracks (49%). The south
-strip also holds the register port. The slice height can grow to 94 um,
-about 7% more cell area than estimated, before these strips shrink below
-16 um.
+registers and the group control, and it carries the deal wires of each row
+north or south. The east strip holds the sixteen skid entries, the merge and
+the result port register. The north and south strips carry each row's deal,
+result, control and scan wires, and the south strip also holds the register
+port. The placed top has 3,024 um² of cells, 11.6% of the strips and
+channels:
 
-Over the slices the top has only M7, which runs north to south. The source
-is not broadcast through the strips. A broadcast would cross the cut between
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Utilization
+   * - West strip
+     - 19.5%
+   * - East strip
+     - 14.2%
+   * - South strip
+     - 12.1%
+   * - North strip
+     - 8.0%
+   * - Channels between columns
+     - 15.3%
+   * - Channel between rows
+     - 2.6%
+
+Global routing of that placement overflows 16 gcell edges by one track each,
+all along the west edge of column 0, where the source pins of ``u_slice_0``
+and ``u_slice_4`` sit in gcells that the slice blocks whole
+(runs/top_place_first.rst).
+
+Over the slices the top has only M7, which runs north to south, since the
+slice abstract blocks M1 to M6 over the whole slice. The top's M5 and M6
+straps and its rails stay in the strips and channels. The source is not
+broadcast through the strips. A broadcast would cross the cut between
 columns 0 and 1 with two copies of the 521 source wires and both strips'
-wires, about 1,700 against the 1,566 M4 and M6 tracks of the strips and the
+wires, about 1,700 against the 1,575 M4 and M6 tracks of the strips and the
 row channel (43 um). Each row's source instead passes through its slices on
-their own M4 and M6 over the band, where 521 wires use 41% of 1,275 tracks.
+their own M4 and M6, and the top leaves the nets between one slice's
+``src_out_*`` and the next slice's ``src_in_*`` unbuffered.
 
 The top's pins, every second track:
 
@@ -509,23 +545,23 @@ The top's pins, every second track:
      - Use
    * - West (M4, M6)
      - 1,033 (source and index)
-     - 4,100
-     - 25%
+     - 3,818
+     - 27%
    * - East (M4, M6)
      - 514 (result)
-     - 4,100
+     - 3,818
      - 13%
    * - South (M5)
      - 96 (register port, clock, resets, scan)
-     - 4,583
+     - 4,531
      - 2%
 
 Budgets
 -------
 
 Figures in this section are estimates unless they follow from the RTL's
-registers. Those that rest on the macro's abstract, typical-only timing model
-say so.
+registers or name the run that measured them. Those that rest on the macro's
+abstract, typical-only timing model say so.
 
 Credit loop and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,10 +570,10 @@ A credit taken at edge 0 comes back as follows: edge 1 deal, edge 2 deal input
 register, edge 3 queue head (``deal_credit`` set), edge 4 the top's credit
 return register, edge 5 ``idx_ready`` recomputed. The credit is used again at
 edge 6, so the loop is 6 cycles. A slice runs at full rate with 6 credits,
-and 8 with a repeater stage each way. ``IQ_DEPTH`` = 24 leaves 16 to 18 sets
-to absorb one slice's replays before ``idx_ready`` falls. The depth was set
-to 24, the largest accepted, because the first synthesis came out below the
-cell estimate at every depth (see the synthesis run record).
+and 8 with a repeater stage each way. ``IQ_DEPTH`` is 24, the largest depth
+accepted, since the slice stays below the planned 22,000 cells at every
+depth and 24 comes nearest (runs/synthesis.rst). It leaves 16 to 18 sets to
+absorb one slice's replays before ``idx_ready`` falls.
 
 The slice result buffer has four entries, the last being the output
 register. A set is judged only when the buffer has room for it and for the
@@ -557,23 +593,26 @@ Let the last index beat of a gather be accepted at edge E. Its set reaches the
 queue head at E+3 and is picked in the next cycle, so ``ctl_release`` is set
 at E+4. The top registers the releases at E+5, the half turns empty and
 ``src_ready`` rises at E+6, and the next group's first beat is accepted at
-E+7. That group is loaded at E+70 and its gather can start at E+71.
+E+7. Its last beat is accepted at E+70, ``idx_ready`` rises at E+71, and its
+gather starts at E+72.
 
 A gather of ``G`` beats that started at E-G+1 is thus followed two gathers
-later by one that starts at E+71, and one gather fits in between. With
-64-beat groups and gathers exactly as long, two gathers take 63 + 71 = 134
-cycles for 128 result beats, or 512 x 128 / 134 = 489 bits a cycle, with 3
-idle cycles for every group. The rate is the full 512 bits a cycle when
-2G >= G - 1 + 71, that is for gathers of at least 70 beats, six beats longer
-than their group. The cost is that of a vector machine's start-up overhead per
-strip-mined loop (Appendix G, Vector Processors, on strip-mined loops,
-page G-18), here about 0.05 cycles a beat.
+later by one that starts at E+72, and one gather fits in between. With
+64-beat groups and gathers exactly as long, two gathers take 63 + 72 = 135
+cycles for 128 result beats, or 512 x 128 / 135 = 485 bits a cycle, with 7
+idle cycles for every two groups. The workload run measures 485
+(doc/verification.rst, Results). The rate is the full 512 bits a cycle when
+2G >= G - 1 + 72, that is for gathers of at least 71 beats, seven beats
+longer than their group, and the workload run's 72-beat gathers give 512.
+The cost is that of a vector machine's start-up overhead per strip-mined
+loop (Appendix G, Vector Processors, on strip-mined loops, page G-18), here
+about 0.05 cycles a beat.
 
 Timing
 ~~~~~~
 
-A path in the ``clk`` domain has 1.111 - 0.035 = 1.076 ns. Delays below are
-for RVT cells at SS, about 35 ps a gate with its wire.
+A path in the ``clk`` domain has 1.111 - 0.035 = 1.076 ns. The estimates
+below are for RVT cells at SS, about 35 ps a gate with its wire.
 
 .. list-table::
    :header-rows: 1
@@ -602,10 +641,39 @@ for RVT cells at SS, about 35 ps a gate with its wire.
      - clock to output 0.10, wire 0.05, output delay 0.56
      - 0.71 ns
 
-The pick loop keeps about 0.25 ns and takes SLVT first if placement eats
-that. The macro read path rests on the typical-only macro model. Even half
-again as slow at SS, it would still fit. A repeater stage (the spare cycle)
-is needed only if a long wire comes out above about 0.9 ns.
+Both levels meet the clock as built so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup (SS)
+     - Hold
+     - Worst paths
+     - Run
+   * - Slice, routed
+     - +0.093 ns
+     - +0.011 ns (FF)
+     - index queue pointers into its entries
+     - runs/slice_route_first.rst
+   * - Slice, placed
+     - +0.044 ns
+     - +0.008 ns (ideal clocks)
+     - pick's bank and byte select registers through the crossbar to the
+       result register
+     - runs/slice_place_iq24.rst
+   * - Top, global routes
+     - +0.017 ns
+     - +0.008 ns (ideal clocks)
+     - ``scan_en`` to the far slices (layout mode), index port register
+       enables along the west edge
+     - runs/top_place_first.rst
+
+The pick loop is not among the worst paths of either level, and no path
+needed SLVT in synthesis. The macro read path rests on the typical-only
+macro model with a 10% derate, so its slack stays an estimate. A repeater
+stage (the spare cycle) is needed only if a long wire comes out above about
+0.9 ns.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -619,23 +687,24 @@ everything, joined to the slices' M6 pins where they cross.
 The drop along M6 between two M7 taps grows with the square of the tap
 spacing: about 0.3% at 20 um and 1.3% at 40 um with the kit's default straps
 (4.32 um pitch). Our 5.4 um pitch puts 25% more current on each strap. The
-M7 pitch must also divide the 104 um column pitch, so that every slice sees
-its taps at the same places and one slice IR check holds for all eight, and
-it must be a whole number of 0.064 um M7 tracks.
+M7 pitch must also divide the 102.72 um column pitch, so that every slice
+sees its taps at the same places and one slice IR check holds for all eight,
+and it must be a whole number of 0.064 um M7 tracks.
 
-* 104 / 5 = 20.8 um (325 tracks): 0.3% x (20.8 / 20)² x 1.25 = 0.41%
-* 104 / 4 = 26 um: 0.63%, too much of the slice's 1.0%
-* 104 / 6 = 17.3 um: not on the track grid
+* 102.72 / 5 = 20.544 um (321 tracks): 0.3% x (20.544 / 20)² x 1.25 = 0.40%
+* 102.72 / 4 = 25.68 um: 0.62%, too much of the slice's 1.0%
+* 102.72 / 6 = 17.12 um: not on the track grid
 
-We take 20.8 um, which leaves 0.59% for the rails, the M5 straps and the vias.
-Each pair is a VDD and a VSS strap 1.024 um wide, VSS 1.28 um east of VDD.
-The VDD strap of the first pair is 7.232 um east of each slice column's west
-edge (die x = 23.232 + 20.8k um), so five pairs cross each slice and the M6
-ends beyond the outer taps are under 8.6 um. Fed from one side, such an end
-drops 4 x 8.6² / 20.8² = 0.68 times a span between taps. The straps take about
-10% of M7.
+The pitch is 20.544 um, which leaves 0.60% for the rails, the M5 straps and
+the vias (estimate). Each pair is a VDD and a VSS strap 1.024 um wide, VSS
+1.28 um east of VDD. The VDD straps lie at 7.200 + 20.544k um from each
+column's west edge, which is die x = 2.640 + 20.544k um
+(runs/top_place_first.rst). Five pairs cross each slice, joined to it at 160
+M6 to M7 vias, and the M6 ends beyond the outer taps are 7.2 um at both
+sides. Fed from one side, such an end drops 4 x 7.2² / 20.544² = 0.49 times a
+span between taps. The straps take about 10% of M7.
 
-The slice's IR check is fed at these crossings (die x less the column's
+The slice's IR check is fed at these crossings (7.200 + 20.544k um from its
 west edge), not along the whole of each M6 strap, so it sees the drop along
 M6 between taps. The top's check draws each slice's power at its pins. We
 estimate 32 mW a slice (24 mW of macros and about 8 mW of cells), so each M7
@@ -651,10 +720,13 @@ Vt mix
 
 Synthesis maps to RVT and LVT, and SLVT goes only to paths that need it, at
 most 28% of the cells of each level. The pick loop (about 1,500 cells) and
-the crossbar behind the macros (about 2,500) are 18% of a slice, so even an
-all-SLVT repair of them stays under the limit. We aim for 15% or less in the
-base to leave room for the final drop. The project's own script measures the
-share at each level.
+the crossbar behind the macros (about 2,500) are about a quarter of the
+synthesized slice, so even an all-SLVT repair of them stays under the limit.
+We aim for 15% or less in the base to leave room for the final drop.
+Synthesis gives no SLVT at either level (runs/synthesis.rst). Repair brings
+the routed slice to 1.4% (runs/own_checks.rst) and the placed top to 4.0%
+(runs/top_place_first.rst). ``scripts/check_targets.py`` measures the share
+at each level.
 
 Final RTL drop
 --------------
@@ -671,15 +743,15 @@ beat count that the top puts on ``deal_range``. A count of the slice's own
 source beats would not do. The fourth slice of a row still sees 63 beats of
 a 64-beat group when the first generated beat can arrive, and at SEW 64
 indices 504 to 511 would read zero in ``u_slice_3`` and ``u_slice_7`` only.
-The count takes seven of the eight range wires, so the deal keeps its 79
-wires.
+The count takes seven of the eight range wires, so the deal keeps its 78
+wires in.
 
 Outline, pins, macro placement and the power grid stay as the base froze
-them. The drop adds about 8% of logic, mostly in the slices: 22,000 x 1.08 =
-23,760 cells, 2,850 um² in the 5,176 um² of rows, or about 55% (estimate).
-The drop is kept as a patch on the base RTL with its own sign-off
-configuration, so that both revisions rebuild, and ``ID`` reads revision
-0x01.
+them, and the slice keeps its 308 rows. The drop adds about 8% of logic,
+mostly in the slices: 2,231 x 1.08 = 2,410 um² of synthesized cells in the
+4,392 um² of rows, about 55% against the base's 51% (estimate). The drop is
+kept as a patch on the base RTL with its own sign-off configuration, so that
+both revisions rebuild, and ``ID`` reads revision 0x01.
 
 References
 ----------
