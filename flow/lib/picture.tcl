@@ -6,4 +6,5 @@ read_layouts [split $::env(MACROS) " "]
 read_def $::env(DEF)
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 0.05 $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution $::env(IMAGE)
