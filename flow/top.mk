@@ -1,28 +1,44 @@
 # Layout stages of vperm. PNR, the place-and-route launcher, comes from the
 # tools' make file. Each stage saves its database under build/vperm/STAGE/ and
 # reruns when its inputs, the slice's views or an earlier stage change.
+# The slice's rules remake its views and GDS when they are out of date, so a
+# top run beside the slice's own flow names them with make -o.
 
 TOP_BUILD ?= build/vperm
 TOP_NETLIST ?= build/vperm/synth/synth.v
 TOP_SDC := constraints/vperm.sdc
-TOP_SETUP := flow/lib/setup.tcl flow/vperm/setup.tcl
+TOP_TOOL_SETTINGS := tools/vperm_layout.tcl
+TOP_SETUP := flow/lib/setup.tcl flow/vperm/setup.tcl $(TOP_TOOL_SETTINGS)
 TOP_SLICE_VIEWS ?= build/vperm_slice/views
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/vperm_slice.lef
 TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/vperm_slice_slow.lib
 LAYOUT_THREADS ?= 4
 
+TOP_SLICE_LIBS := $(foreach corner,slow fast,$(TOP_SLICE_VIEWS)/vperm_slice_$(corner).lib)
+TOP_SLICE_GDS ?= build/vperm_slice/final/final.gds
+
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/vperm.odb
 TOP_PLACE := $(TOP_BUILD)/place/vperm.odb
+TOP_CLOCK := $(TOP_BUILD)/clock/vperm.odb
+TOP_GROUTE := $(TOP_BUILD)/groute/vperm.odb
+TOP_ROUTE := $(TOP_BUILD)/route/vperm.odb
+TOP_FINAL := $(TOP_BUILD)/final/vperm.odb
 
-top_layout = mkdir -p $(@D) && \
+top_layout = mkdir -p $(@D) && $(3) \
 	BUILD_DIR=$(abspath $(TOP_BUILD)) NETLIST=$(abspath $(TOP_NETLIST)) \
 	SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) THREADS=$(LAYOUT_THREADS) \
+	TOOL_SETTINGS=$(abspath $(TOP_TOOL_SETTINGS)) \
 	$(PNR) $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }
 
-.PHONY: top-floorplan top-place top-check top-picture
+.PHONY: top-floorplan top-place top-clock top-groute top-route top-final top-gds top-check top-picture
 
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
+top-clock: $(TOP_CLOCK)
+top-groute: $(TOP_GROUTE)
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL) $(TOP_BUILD)/final/final.gds
+top-gds: $(TOP_BUILD)/final/final.gds
 
 $(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/vperm/floorplan.tcl \
 		flow/vperm/power.tcl flow/scan/swap.tcl flow/scan/nets.tcl
@@ -33,6 +49,33 @@ $(TOP_PLACE): $(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/vpe
 		flow/vperm/stitch.tcl flow/scan/nets.tcl
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/place.tcl,place)
+
+$(TOP_CLOCK): $(TOP_PLACE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/clock.tcl
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/clock.tcl,clock)
+
+$(TOP_GROUTE): $(TOP_CLOCK) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/groute.tcl
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/groute.tcl,groute)
+
+# Detailed routing may take eight threads.
+$(TOP_ROUTE): $(TOP_GROUTE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/route.tcl
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/route.tcl,route,ROUTE_THREADS=8)
+
+$(TOP_FINAL): $(TOP_ROUTE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/final.tcl
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/final.tcl,final)
+
+# GDS: the cells' layouts and the slice's own GDS merged into the final DEF
+# by KLayout, with the technology file and cell lists of the slice's flow.
+$(TOP_BUILD)/final/final.gds: $(TOP_FINAL) $(TOP_SLICE_GDS)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(SLICE_GDS_LEFS) $(abspath $(TOP_SLICE_LEF)),<lef-files>$(lef)</lef-files>)|' \
+		$(KIT_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=vperm \
+		-rd in_def=$(@D)/final.def -rd in_files="$(SLICE_GDS_CELLS) $(abspath $(TOP_SLICE_GDS))" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 
 top-check: $(TOP_PLACE)
 	python3 scripts/check_top_floorplan.py --build $(TOP_BUILD) --slice-lef $(TOP_SLICE_LEF)

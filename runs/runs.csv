@@ -8,3 +8,8 @@ slice_route_first,route,0.093,0.000,0.011,,0,3029
 slice_route_first,final,0.093,0.000,0.011,,0,3029
 top_place_first,place,-0.027,-0.050,0.008,16,,3024
 top_place_first,groute,0.017,0.000,,16,,3024
+top_route_first,place,-0.042,-0.101,0.010,,,2791
+top_route_first,clock,-0.122,-0.520,0.010,,,2965
+top_route_first,groute,-0.107,-0.888,0.005,0,,3104
+top_route_first,route,-0.065,-0.335,0.012,,0,3148
+top_route_first,final,-0.065,-0.335,0.012,,0,3148

@@ -23,7 +23,7 @@ SLICE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # M7 supply pairs: VDD at die x = offset + k * pitch, VSS east of it
 STRAP_PITCH_UM = 20.544
-STRAP_OFFSET_UM = 2.640
+STRAP_OFFSET_UM = 6.672
 STRAP_WIDTH_UM = 1.024
 STRAP_VSS_SHIFT_UM = 1.28
 STRAPS_PER_COLUMN = 5
@@ -312,8 +312,8 @@ def check(args, checks):
             net = inst_nets.get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
         return None
 
-    # Repair may put buffers or inverter pairs between two stages, so the
-    # walk goes through them.
+    # Repair may put buffers or inverter pairs between two stages, clock
+    # inverters among them, so the walk goes through them.
     def next_stages(net):
         reached = []
         nets_seen = [net]
@@ -327,7 +327,7 @@ def check(args, checks):
                         reached.append((inst, pin))
                     elif pin == "SI" and master(inst).startswith("SDF"):
                         reached.append((inst, "SI"))
-                    elif pin == "A" and master(inst).startswith(("BUF", "INV")):
+                    elif pin == "A" and master(inst).startswith(("BUF", "INV", "CKINV")):
                         output = inst_nets.get((inst, "Y"))
                         if output:
                             following.append(output)

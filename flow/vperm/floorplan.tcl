@@ -23,9 +23,12 @@ set slice_width [expr {[$slice getWidth] / double($units)}]
 set slice_height [expr {[$slice getHeight] / double($units)}]
 
 # strips and channels
+# The west strip runs every source bit to the first slices of both rows,
+# beside the index port. At 16 um its upright tracks ran short at the mouth
+# of the row channel, and routes overflowed onto the slice's edge.
 set site_width 0.054
 set row_height 0.27
-set west_strip 16.0
+set west_strip 20.0
 set east_strip 13.0
 set edge_strip 19.0
 set channel 5.0
@@ -58,6 +61,35 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The south row's M4 pins lie 8 nm off the kit's M4 tracks, and the router
+# reaches no pin off its tracks, nor one beside tracks 8 nm away. At the
+# heights of that row the M4 tracks move by 8 nm, onto those pins, with one
+# track left out at either end of the band.
+set m4 [[$block getTech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set columns {}
+for {set index 0} {$index < [$m4_grid getNumGridPatternsX]} {incr index} {
+  lappend columns [$m4_grid getGridPatternX $index]
+}
+odb::dbTrackGrid_destroy $m4_grid
+set m4_grid [odb::dbTrackGrid_create $block $m4]
+foreach pattern $columns {
+  $m4_grid addGridPatternX {*}$pattern
+}
+set m4_pitch [expr {round(0.048 * $units)}]
+set m4_offset [expr {round(0.012 * $units)}]
+set south_pin [expr {round(($south_y + $slice_height - 0.012) * $units)}]
+set band_count [expr {($south_pin - round($south_y * $units)) / $m4_pitch + 1}]
+set band_first [expr {$south_pin - ($band_count - 1) * $m4_pitch}]
+set below_count [expr {($band_first - $m4_pitch - $m4_offset) / $m4_pitch + 1}]
+set above_first [expr {$m4_offset + int(ceil(double($south_pin + $m4_pitch - $m4_offset) / $m4_pitch)) * $m4_pitch}]
+set above_count [expr {(round($die_height * $units) - $above_first - 1) / $m4_pitch + 1}]
+$m4_grid addGridPatternY $m4_offset $below_count $m4_pitch
+$m4_grid addGridPatternY $band_first $band_count $m4_pitch
+$m4_grid addGridPatternY $above_first $above_count $m4_pitch
+puts [format "M4 tracks: %.3f to %.3f um moved by 8 nm" [expr {$band_first / double($units)}] \
+  [expr {$south_pin / double($units)}]]
 
 # Slices by their index: u_slice_0 to u_slice_3 form the north row at R0,
 # u_slice_4 to u_slice_7 the south row mirrored about x, columns 0 to 3
@@ -231,6 +263,27 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no row in the pin table"
   }
 }
+
+# place_pin puts M4 ports on the kit's tracks, so those in the band of moved
+# tracks move up by 8 nm onto them.
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box getTechLayer] ne $m4 || $centre < $band_first || $centre > $south_pin ||
+          ($centre - $band_first) % $m4_pitch == 0} {
+        continue
+      }
+      set shift [expr {$m4_pitch - ($centre - $band_first) % $m4_pitch}]
+      set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $m4 {*}$corners
+      incr moved_ports
+    }
+  }
+}
+puts "M4 ports moved onto the band: $moved_ports"
 
 # scan flops
 set scan_enable_port scan_en
