@@ -67,10 +67,14 @@ a loaded net without parasitics. Nets without a load (tie cells, unused carry
 outputs and inputs) have no wire and do not count. The launcher is
 ``tools/flat_timing.sh``.
 
-Until the sign-off runs write their parasitics, the script was run on
-parasitics of our own: an extraction of the routed slice and an estimate from
-the top's placement. The top has no clock tree yet, so its propagated clock
-latency is several nanoseconds and the slacks mean nothing.
+The first run with real inputs took the routed slice's sign-off run
+(``build/signoff/vperm_slice``: its final netlist and its SS and FF
+parasitics) and the routed top's timing and layout run
+(``build/signoff/vperm.full``), with ``make flat-timing
+FLAT_TOP_NETLIST=build/signoff/vperm.full/layout/final.v
+FLAT_TOP_PARASITICS=build/signoff/vperm.full/parasitics``. Every loaded net
+was annotated (63 drivers without a load, the unused ``cfg_wdata`` bits among
+them, have no wire).
 
 .. list-table::
    :header-rows: 1
@@ -79,21 +83,41 @@ latency is several nanoseconds and the slacks mean nothing.
      - Setup SS (ps)
      - Hold SS (ps)
      - Hold FF (ps)
-     - Loaded nets without parasitics
-   * - func
-     - -9,022
-     - -9,291
-     - -6,814
-     - 4
-   * - shift
-     - -6,104
-     - -9,291
-     - -6,744
-     - 4
+   * - func, flat
+     - -9.979
+     - 16.560
+     - -7.382
+   * - func, top alone
+     - -9.6
+     - 36
+     - 5
+   * - func, slice alone
+     - 119.6
+     - 34.8
+     - 9.7
+   * - shift, flat
+     - 260.045
+     - 16.560
+     - -7.382
 
-The four nets without parasitics are the top's tie nets, which the placement
-estimate leaves out. Both modes fail, as they should on this input, and a run
-without the sign-off netlists failed at once on the missing input.
+Flat setup agrees with the top's own run: the same four ``deal_range``
+endpoints behind ``u_index_input.port_beats`` miss by about 10 ps. Flat hold
+at FF differs in kind from both levels. The failing paths are the top's own
+input ports into its source port register (``src_data[215]`` to
+``u_source_input.port_data[215]``, -7.4 ps, and nine more to -3.3 ps). The
+port budgets count from the mean clock arrival at the registers, and flat,
+that mean takes in every slice register, which the tree reaches earlier than
+the top's own; the input delay's reference moves and the hold margin of the
+port registers shrinks by about 12 ps. The top's own run, which sees the
+slices only through their views, does not show this. Both misses stay open
+until the next layout of the top, whose hold repair has to leave that margin
+at the west ports.
+
+An earlier run, before the sign-off runs had written their parasitics, used
+an extraction of our own and the top's placement without a clock tree; its
+slacks (several nanoseconds negative) only showed that the script fails on
+such input. A run without the sign-off netlists failed at once on the missing
+input.
 
 Targets
 -------

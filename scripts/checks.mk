@@ -30,8 +30,8 @@ flat-timing:
 	failed=0; for mode in func shift; do \
 		MODE=$$mode OUT_DIR=$(abspath $(CHECKS_DIR))/flat THREADS=4 \
 		TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
-		TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_PARASITICS))/slow.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_PARASITICS))/fast.spef \
-		SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_PARASITICS))/slow.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_PARASITICS))/fast.spef \
+		TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_PARASITICS))/SS.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_PARASITICS))/FF.spef \
+		SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_PARASITICS))/SS.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_PARASITICS))/FF.spef \
 		$(FLAT_TIMING) > $(CHECKS_DIR)/flat_$$mode.log 2>&1; \
 		status=$$?; sed -n '/^check /,/^drivers without/p' $(CHECKS_DIR)/flat_$$mode.log; grep '^FLAT' $(CHECKS_DIR)/flat_$$mode.log || tail -5 $(CHECKS_DIR)/flat_$$mode.log; \
 		[ $$status -eq 0 ] || failed=1; \
