@@ -6,6 +6,7 @@ slice_clock_macro_buffers,clock,0.071,0.000,0.010,,,2922
 slice_route_first,groute,0.096,0.000,0.010,0,,3020
 slice_route_first,route,0.093,0.000,0.011,,0,3029
 slice_route_first,final,0.093,0.000,0.011,,0,3029
+slice_signoff_first,signoff,0.120,0.000,0.010,,0,3029
 top_place_first,place,-0.027,-0.050,0.008,16,,3024
 top_place_first,groute,0.017,0.000,,16,,3024
 top_route_first,place,-0.042,-0.101,0.010,,,2791
@@ -13,3 +14,9 @@ top_route_first,clock,-0.122,-0.520,0.010,,,2965
 top_route_first,groute,-0.107,-0.888,0.005,0,,3104
 top_route_first,route,-0.065,-0.335,0.012,,0,3148
 top_route_first,final,-0.065,-0.335,0.012,,0,3148
+top_route_second,place,-0.051,-0.212,0.014,,,2944
+top_route_second,clock,-0.167,-3.265,0.010,,,3015
+top_route_second,groute,-0.178,-2.929,-0.003,0,,3169
+top_route_second,route,-0.110,-1.894,0.014,,0,3226
+top_route_second,final,-0.110,-1.894,0.014,,0,3226
+top_route_second,eco,0.009,0.000,0.014,,0,3227
