@@ -30,7 +30,7 @@ top_layout = mkdir -p $(@D) && $(3) \
 	TOOL_SETTINGS=$(abspath $(TOP_TOOL_SETTINGS)) \
 	$(PNR) $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }
 
-.PHONY: top-floorplan top-place top-clock top-groute top-route top-final top-gds top-check top-picture
+.PHONY: top-floorplan top-place top-clock top-groute top-route top-final top-gds top-eco top-check top-picture
 
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
@@ -67,9 +67,27 @@ $(TOP_FINAL): $(TOP_ROUTE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/final.tcl,final)
 
-# GDS: the cells' layouts and the slice's own GDS merged into the final DEF
-# by KLayout, with the technology file and cell lists of the slice's flow.
-$(TOP_BUILD)/final/final.gds: $(TOP_FINAL) $(TOP_SLICE_GDS)
+# The ECO repairs setup and slew on the final database, timed with the
+# parasitics that sign-off extracted from final/final.def before it
+# (signoff run signoff/vperm.toml --only parasitics --out build/signoff/vperm.eco).
+# Sign-off reads the final folder, so the ECO's DEF and GDS then replace the
+# final ones there. The final stage's DEF stays as final/vperm.def.
+TOP_ECO_PARASITICS ?= build/signoff/vperm.eco/parasitics
+TOP_ECO := $(TOP_BUILD)/eco/vperm.odb
+
+top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
+	cp $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/final/final.def
+	cp $(TOP_BUILD)/eco/final.gds $(TOP_BUILD)/final/final.gds
+
+$(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
+		$(TOP_SETUP) flow/vperm/eco.tcl
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/eco.tcl,eco,ROUTE_THREADS=8 PARASITICS=$(abspath $(TOP_ECO_PARASITICS)))
+
+# GDS: the cells' layouts and the slice's own GDS merged into the final or
+# the ECO's DEF by KLayout, with the technology file and cell lists of the
+# slice's flow.
+$(TOP_BUILD)/%/final.gds: $(TOP_BUILD)/%/vperm.odb $(TOP_SLICE_GDS)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(SLICE_GDS_LEFS) $(abspath $(TOP_SLICE_LEF)),<lef-files>$(lef)</lef-files>)|' \
 		$(KIT_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=vperm \

@@ -246,7 +246,11 @@ def check(args, checks):
             continue
         (x1, y1), (x2, y2) = points[0], points[-1]
         half = wire_width / 2
-        box = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+        # Special wires end flush with their points, so only the width widens them.
+        if abs(y1 - y2) < EPSILON:
+            box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+        else:
+            box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
         for index, slice_box in boxes.items():
             if overlaps(box, slice_box):
                 over.append(f"{net} {layer} over u_slice_{index}")
@@ -261,10 +265,23 @@ def check(args, checks):
                 straps[net].append((x1, wire_width, min(y1, y2), max(y1, y2)))
     vdd = sorted(s[0] for s in straps["VDD"])
     vss = sorted(s[0] for s in straps["VSS"])
-    pitch_ok = len(vdd) > 2 and all(abs(b - a - STRAP_PITCH_UM) < EPSILON for a, b in zip(vdd, vdd[1:]))
-    checks.judge("straps.pitch", pitch_ok, f"{len(vdd)} VDD straps, pitch {STRAP_PITCH_UM} um")
-    offset_ok = bool(vdd) and abs(vdd[0] % STRAP_PITCH_UM - STRAP_OFFSET_UM) < EPSILON
-    checks.judge("straps.offset", offset_ok, f"first VDD at x {vdd[0] if vdd else None}, VDD at {STRAP_OFFSET_UM} + {STRAP_PITCH_UM} k um")
+    column_vdd = [x for x in vdd if abs((x - STRAP_OFFSET_UM) % STRAP_PITCH_UM) < EPSILON
+                  or abs((x - STRAP_OFFSET_UM) % STRAP_PITCH_UM - STRAP_PITCH_UM) < EPSILON]
+    pitch_ok = len(column_vdd) > 2 and all(abs(b - a - STRAP_PITCH_UM) < EPSILON for a, b in zip(column_vdd, column_vdd[1:]))
+    checks.judge("straps.pitch", pitch_ok, f"{len(column_vdd)} VDD column straps, pitch {STRAP_PITCH_UM} um")
+    offset_ok = bool(column_vdd) and abs(column_vdd[0] - STRAP_OFFSET_UM) < EPSILON
+    checks.judge("straps.offset", offset_ok,
+                 f"first VDD at x {column_vdd[0] if column_vdd else None}, VDD at {STRAP_OFFSET_UM} + {STRAP_PITCH_UM} k um")
+    # One more pair in each channel and in the east strip, clear of the slices
+    channel_vdd = [x for x in vdd if x not in column_vdd]
+    east_edges = sorted(box[2] for box in boxes.values())
+    clear = [x for x in channel_vdd
+             if not any(x - STRAP_WIDTH_UM / 2 < box[2] and box[0] < x + STRAP_VSS_SHIFT_UM + STRAP_WIDTH_UM / 2
+                        for box in boxes.values())]
+    in_channels = sorted({sum(1 for edge in east_edges if edge < x) for x in clear})
+    channel_ok = len(channel_vdd) == COLUMNS and len(clear) == COLUMNS and len(in_channels) == COLUMNS
+    checks.judge("straps.channels", channel_ok,
+                 f"{len(channel_vdd)} VDD channel straps, {len(clear)} clear of the slices, {COLUMNS} wanted")
     # A VDD strap whose VSS would fall outside the die stands alone.
     paired = [x for x in vdd if x + STRAP_VSS_SHIFT_UM + STRAP_WIDTH_UM / 2 <= die[2]]
     pairs_ok = len(vss) == len(paired) and all(abs(b - a - STRAP_VSS_SHIFT_UM) < EPSILON for a, b in zip(paired, vss))

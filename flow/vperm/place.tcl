@@ -17,6 +17,97 @@ set scan_chain_count 8
 set scan_stripe_count 16
 source $flow_dir/vperm/stitch.tcl
 
+# port buffers
+# Every port that switches meets a buffer first. Each stands fixed in the
+# free sites nearest its pin, so that the port's own wire stays short and
+# the buffer drives the long one. Left to the placer, inputs' buffers went
+# up to 94 um from their pins, and repair turned 386 of them into
+# inverters. The buffers and the ports' nets are therefore kept from repair.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![$inst isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_site {row_left row_right site_width width x taken_spans} {
+  set best ""
+  foreach direction {1 -1} {
+    set left [expr {$row_left + max(0, min(($x - $row_left) / $site_width, ($row_right - $width - $row_left) / $site_width)) * $site_width}]
+    while {$left >= $row_left && $left + $width <= $row_right} {
+      set clear 1
+      foreach span $taken_spans {
+        if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        if {$best eq "" || abs($left - $x) < abs($best - $x)} {
+          set best $left
+        }
+        break
+      }
+      incr left [expr {$direction * $site_width}]
+    }
+  }
+  return $best
+}
+
+set port_buffers {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach entry [lsort -integer -index 0 [lmap row $rows {
+      list [expr {abs([lindex $row 2] - $pin_y)}] {*}$row}]] {
+    lassign $entry distance row row_left row_bottom row_right site_width
+    if {$best ne "" && $distance >= [lindex $best 0]} {
+      break
+    }
+    set spans [expr {[dict exists $taken $row_bottom] ? [dict get $taken $row_bottom] : {}}]
+    set left [free_site $row_left $row_right $site_width $width [expr {$pin_x - $width / 2}] $spans]
+    if {$left ne ""} {
+      set cost [expr {$distance + abs($left + $width / 2 - $pin_x)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $left $row_bottom]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for the buffer of [$bterm getName]"
+  }
+  lassign $best cost row left bottom
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  dict lappend taken $bottom [list $left [expr {$left + $width}]]
+  lappend port_buffers [$inst getName]
+  lappend port_nets [$net getName]
+}
+set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets $port_nets]
+puts "port buffers: [llength $port_buffers] fixed beside their pins"
+
 # placement
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
