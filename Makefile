@@ -37,13 +37,15 @@ early-top: synth-top
 model:
 	$(MAKE) -C model model
 
-# whole sign-off of both levels, slice first
+# Whole sign-off: both levels built to GDS, the top's ECO included, the
+# command on each level (slice first), then the project's own checks.
 signoff: signoff-slice signoff-top
+	$(MAKE) scan-shift flat-timing targets
 
-signoff-slice:
+signoff-slice: slice-final slice-views
 	signoff run signoff/vperm_slice.toml -j 8
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice top-final top-eco
 	signoff run signoff/vperm.toml -j 8
 
 # The README's picture: the routed slice at 0.25 um a pixel. The PNG in doc/

@@ -79,6 +79,9 @@ top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
 	cp $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/final/final.def
 	cp $(TOP_BUILD)/eco/final.gds $(TOP_BUILD)/final/final.gds
 
+$(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL)
+	signoff run signoff/vperm.toml --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
+
 $(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
 		$(TOP_SETUP) flow/vperm/eco.tcl
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))

@@ -113,6 +113,32 @@ slices only through their views, does not show this. Both misses stay open
 until the next layout of the top, whose hold repair has to leave that margin
 at the west ports.
 
+After the top's ECO (``runs/top_route_second.rst``) the same command on the
+new sign-off run of the top passed in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - func, flat, after the ECO
+     - 33.894
+     - 22.188
+     - 3.764
+   * - func, top alone, after the ECO
+     - 20.1
+     - 37
+     - 14
+   * - shift, flat, after the ECO
+     - 333.565
+     - 22.188
+     - 3.764
+
+Flat hold at FF is still about 10 ps below the top's own figure, for the
+reason above, but it no longer fails.
+
 An earlier run, before the sign-off runs had written their parasitics, used
 an extraction of our own and the top's placement without a clock tree; its
 slacks (several nanoseconds negative) only showed that the script fails on

@@ -17,8 +17,10 @@ north and south edges in facing pairs, the queue, pick and crossbar in the
 band between them (`make doc-picture`).
 
 **The design is not signed off.** The slice's whole sign-off run ends
-SIGNOFF OPEN (IR drop and the run record); the top has been routed to GDS
-and judged on timing and layout only. What is open is listed below and in
+SIGNOFF OPEN (IR drop and the run record); the top has been routed to GDS,
+repaired by a scripted ECO and judged on timing and layout only, where slew
+on the slices' source nets and router markers at the slices' abstract edge
+remain. What is open is listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -27,8 +29,9 @@ The RTL and constraints are those of commit `df896d3` and unchanged since.
 The slice's layout figures come from commit `fd336c4` (run
 `slice_route_first`, judged by the whole sign-off run in
 [runs/slice_signoff_first.rst](runs/slice_signoff_first.rst)); the top's from
-commit `123a5ee` (run `top_route_first`, judged with `--only timing,layout`,
-[runs/top_route_first.rst](runs/top_route_first.rst)); bench figures from
+commit `081a76a` (run `top_route_second` with its ECO, judged with
+`--only timing,layout`, [runs/top_route_second.rst](runs/top_route_second.rst));
+bench figures from
 the sign-off bench runs of commit `5fbd8f5` and later.
 
 | Target (specification) | Measured | Source |
@@ -37,17 +40,18 @@ the sign-off bench runs of commit `5fbd8f5` and later.
 | Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | bench, `+test=workload` |
 | Load of a 64-beat group: at most 64 cycles | 64 | bench, `+test=workload` |
 | Slice about 22,000 cells, `IQ_DEPTH` 8 to 24 | 15,211 synthesized at `IQ_DEPTH` 24 (missed at every depth); 21,775 placed | runs/synthesis.rst, slice sign-off |
-| Top about 14,000 cells | 12,635 synthesized; 23,224 placed without taps | runs/synthesis.rst, runs/top_route_first.rst |
-| About 190,000 placed cells | about 197,400 (8 x 21,775 + 23,224), hold and repair buffers included | as above |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.120 ns; top -0.0096 ns (4 endpoints); flat -0.010 ns | sign-off; runs/own_checks.rst |
-| Hold at SS and FF, 8 ps | slice +0.010 ns; top +0.005 ns; flat -0.007 ns at FF | sign-off; runs/own_checks.rst |
+| Top about 14,000 cells | 12,635 synthesized; 23,783 placed without taps | runs/synthesis.rst, top sign-off |
+| About 190,000 placed cells | 197,983 (8 x 21,775 + 23,783), hold, repair and port buffers included | as above |
+| Placed setup of the trial netlist, WNS no worse than -0.055 ns | slice +0.044 ns, top -0.027 ns | runs/slice_place_iq24.rst, runs/top_place_first.rst |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.120 ns; top +0.020 ns; flat +0.034 ns | sign-off; runs/own_checks.rst |
+| Hold at SS and FF, 8 ps | slice +0.010 ns; top +0.014 ns; flat +0.004 ns at FF | sign-off; runs/own_checks.rst |
 | Slice utilization 51% (base) | 50.8% synthesized, 69.0% routed | `make targets` |
 | Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | `make targets` |
 | Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | `make targets` |
 | Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | `make targets` |
-| SLVT at most 28% of cells per level | slice 1.4%, top 3.7% | `make targets` |
-| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 2.20%, top 5.01% | sign-off |
-| Clock skew and insertion | slice 27 ps, 181 ps; top 30 ps, 359 ps | `make targets` |
+| SLVT at most 28% of cells per level | slice 1.4%, top 12.3% | `make targets` |
+| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 2.20%, top 1.34%, 3.55% together | sign-off, `make targets` |
+| Clock skew and insertion | slice 27 ps, 181 ps; top 30 ps, 350 ps | `make targets` |
 
 ## Status
 
@@ -60,14 +64,14 @@ chain of both levels, and CI.
 
 Open:
 
-* IR drop at both levels. The slice needs denser M5 straps and M7 taps about
-  8 um apart; the top's strips need M6 straps of their own. The check counts
-  each macro at its Liberty clock power plus the specification's 1.5 mW.
-* The top's setup (-9.6 ps on four `deal_range` ends) and slew and port
-  buffer misses, the routing markers where the top's wires meet the slices'
-  23 nm abstract overhang, and a whole sign-off run of the top.
-* Flat hold at FF on the top's source port registers (-7.4 ps), seen only in
-  flat timing.
+* IR drop of the slice (2.20% against its 1.0% share; 3.55% with the top's
+  1.34%). It needs denser M5 straps in the slice and M7 taps about 8 um
+  apart. The check counts each macro at its Liberty clock power at 900 MHz
+  plus the specification's 1.5 mW, about 6.5 mW a macro.
+* At the top, slew on the source nets between slices (the slices' `src_out`
+  drivers), router markers where the top's wires meet the slices' abstract,
+  whose edge rails reach 23 nm past the outline, and a whole sign-off run of
+  the top (its function, logic and deck checks have not been run there).
 * The slice cell estimate: 15,211 synthesized cells at the largest accepted
   queue depth, against about 22,000.
 * The final RTL drop is not built yet.
