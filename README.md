@@ -59,8 +59,9 @@ Closed: the specification, protocol models, RTL and testbench (twelve runs,
 100% line and branch coverage at both levels, mutants above both bars), the
 constraints by mode, synthesis and equivalence, the four-state reset check,
 the slice's layout through GDS with every sign-off check passing but IR
-drop and the run record, the top's layout through routing and GDS, the scan shift through every
-chain of both levels, and CI.
+drop and the run record, the top's layout through routing and GDS, flat
+timing of both levels in both modes, the scan shift through every chain (on
+the slice's final netlist and the top's placed one), and CI.
 
 Open:
 
