@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 $source_out
 # deal, result and control, north
 # These come from or go to the top's registers in its west, east and south
 # strips, so 450 ps (40%) leaves the wire across the top.
-set north_in [get_ports {rst_n deal_valid deal_last deal_gen deal_half deal_sew* deal_element* deal_range* res_ready ctl_mode*}]
+set north_in [get_ports {rst_n deal_valid deal_last deal_gen deal_half deal_sew* deal_element* deal_range* res_ready ctl_mode* slice_id*}]
 set_input_delay {*}$outside -max 450 $north_in
 set_input_delay {*}$outside -min 0 $north_in
 set north_out [get_ports {deal_credit res_valid res_last res_data* ctl_replay ctl_release}]

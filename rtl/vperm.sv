@@ -183,6 +183,9 @@ module vperm
   );
 
   // slices, north row then south row
+  // slice_id is each slice's place among the 64-bit result lanes. The base
+  // reads it nowhere; it is there so that the slice's pins hold for the
+  // final drop, whose generated indices need the position.
 
   vperm_slice u_slice_0 (
     .clk(clk),
@@ -212,6 +215,7 @@ module vperm
     .res_last(slice_res_last),
     .res_data(slice_res_data[0]),
     .res_ready(slice_res_ready[0]),
+    .slice_id(3'd0),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[0]),
     .ctl_release(release_pulse[0])
@@ -245,6 +249,7 @@ module vperm
     .res_last(unused_res_last[1]),
     .res_data(slice_res_data[1]),
     .res_ready(slice_res_ready[1]),
+    .slice_id(3'd1),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[1]),
     .ctl_release(release_pulse[1])
@@ -278,6 +283,7 @@ module vperm
     .res_last(unused_res_last[2]),
     .res_data(slice_res_data[2]),
     .res_ready(slice_res_ready[2]),
+    .slice_id(3'd2),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[2]),
     .ctl_release(release_pulse[2])
@@ -311,6 +317,7 @@ module vperm
     .res_last(unused_res_last[3]),
     .res_data(slice_res_data[3]),
     .res_ready(slice_res_ready[3]),
+    .slice_id(3'd3),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[3]),
     .ctl_release(release_pulse[3])
@@ -344,6 +351,7 @@ module vperm
     .res_last(unused_res_last[4]),
     .res_data(slice_res_data[4]),
     .res_ready(slice_res_ready[4]),
+    .slice_id(3'd4),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[4]),
     .ctl_release(release_pulse[4])
@@ -377,6 +385,7 @@ module vperm
     .res_last(unused_res_last[5]),
     .res_data(slice_res_data[5]),
     .res_ready(slice_res_ready[5]),
+    .slice_id(3'd5),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[5]),
     .ctl_release(release_pulse[5])
@@ -410,6 +419,7 @@ module vperm
     .res_last(unused_res_last[6]),
     .res_data(slice_res_data[6]),
     .res_ready(slice_res_ready[6]),
+    .slice_id(3'd6),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[6]),
     .ctl_release(release_pulse[6])
@@ -443,6 +453,7 @@ module vperm
     .res_last(unused_res_last[7]),
     .res_data(slice_res_data[7]),
     .res_ready(slice_res_ready[7]),
+    .slice_id(3'd7),
     .ctl_mode(mode),
     .ctl_replay(replay_pulse[7]),
     .ctl_release(release_pulse[7])

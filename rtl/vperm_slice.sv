@@ -49,6 +49,9 @@ module vperm_slice
   input  logic         res_ready,
 
   // control, north
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]   slice_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   ctl_mode,
   output logic         ctl_replay,
   output logic         ctl_release

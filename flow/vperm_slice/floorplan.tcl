@@ -58,9 +58,13 @@ if {[info exists ::env(CORE_ROWS)]} {
 set core_height [expr {$core_rows * $row_height}]
 puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $core_width $core_height $cell_area $macro_area]
 
+# The rows stop one row short of the north and south edges. Rails and
+# strap ends along an edge otherwise reach past the outline, and the top's
+# router then finds the slice's abstract in its way along that edge.
+set edge_margin $row_height
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -core_area [list 0 $edge_margin $core_width [expr {$core_height - $edge_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macros by bank index: pair j holds banks j and j + 8, pairs 0 to 3 form
@@ -70,6 +74,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # pins lie next to the band. South macros sit 8 nm above the edge and north
 # ones on a multiple of 48 nm, which keeps every M4 pin on an M4 track.
 set north_y [snap_down [expr {$core_height - $macro_height}] 0.048]
+
+# The macro rows lie flush with the outline, past the rows' edge margin,
+# where place_macro puts nothing: we place them by their bounding box.
+proc place_flush {inst x y orientation} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x * $units) - [$box xMin]}] [expr {round($y * $units) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
 set south_y 0.008
 set macros {}
 foreach inst [$block getInsts] {
@@ -85,8 +100,7 @@ foreach inst [$block getInsts] {
   set north [expr {$pair < 4}]
   set y [expr {$north ? $north_y : $south_y}]
   set orientation [dict get {1,1 MY 1,0 R0 0,1 R180 0,0 MX} "$north,[expr {$bank < 8}]"]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
+  place_flush $inst $x $y $orientation
   lappend macros $inst
 }
 if {[llength $macros] != 16} {
@@ -207,7 +221,7 @@ set band_top [expr {$north_y - 1.0}]
 set source_spans [list [list M4 $band_bottom $band_top] [list M6 1.0 [expr {$core_height - 1.0}]]]
 set north_ports [concat \
   [ports_matching deal_*] \
-  [ports_matching clk] [ports_matching rst_n] [ports_matching scan_*] [ports_matching ctl_*] \
+  [ports_matching clk] [ports_matching rst_n] [ports_matching scan_*] [ports_matching slice_id*] [ports_matching ctl_*] \
   [ports_matching res_ready] [ports_matching res_valid] [ports_matching res_last] [ports_matching res_data*]]
 set pin_table [list \
   [list left $source_spans [lreverse [source_ports in]]] \
