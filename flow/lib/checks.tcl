@@ -28,11 +28,11 @@ proc check_constraints {} {
   }
 }
 
-# Macros placed and fixed inside the core, on the site grid, apart from
+# Macros placed and fixed inside the die, on the site grid, apart from
 # each other, with every M4 pin on an M4 track.
 proc check_macros {master_name} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set core [$block getDieArea]
   set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
   set layer [[$block getTech] findLayer M4]
   set tracks [dict create]
@@ -52,7 +52,7 @@ proc check_macros {master_name} {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      lappend faults "$name outside the core"
+      lappend faults "$name outside the die"
     }
     if {([$box xMin] - [$core xMin]) % $site_width} {
       lappend faults "$name at x [$box xMin] off the site grid"

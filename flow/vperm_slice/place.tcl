@@ -22,6 +22,9 @@ check_constraints
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 buffer_ports -inputs
+# The source outputs drive across the channel into the next slice, some of
+# them from under a macro row, so they get strong buffers.
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
 set slew_margin 10
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
