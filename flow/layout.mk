@@ -31,30 +31,30 @@ slice-route: $(SLICE_ROUTE)
 slice-final: $(SLICE_FINAL) $(SLICE_BUILD)/final/final.gds
 slice-gds: $(SLICE_BUILD)/final/final.gds
 
-$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(SLICE_SETUP) flow/vperm_slice/floorplan.tcl \
-		flow/vperm_slice/power.tcl flow/scan/swap.tcl flow/scan/nets.tcl
+$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/floorplan.tcl) \
+		$(call content,flow/vperm_slice/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/floorplan.tcl,floorplan)
 
-$(SLICE_PLACE): $(SLICE_FLOORPLAN) $(SLICE_SDC) $(SLICE_SETUP) flow/vperm_slice/place.tcl \
-		flow/scan/stitch.tcl flow/scan/nets.tcl
+$(SLICE_PLACE): $(SLICE_FLOORPLAN) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/place.tcl) \
+		$(call content,flow/scan/stitch.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/place.tcl,place)
 
-$(SLICE_CLOCK): $(SLICE_PLACE) $(SLICE_SDC) $(SLICE_SETUP) flow/vperm_slice/clock.tcl
+$(SLICE_CLOCK): $(SLICE_PLACE) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/clock.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/clock.tcl,clock)
 
-$(SLICE_GROUTE): $(SLICE_CLOCK) $(SLICE_SDC) $(SLICE_SETUP) flow/vperm_slice/groute.tcl
+$(SLICE_GROUTE): $(SLICE_CLOCK) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/groute.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/groute.tcl,groute)
 
 # Detailed routing may take eight threads.
-$(SLICE_ROUTE): $(SLICE_GROUTE) $(SLICE_SDC) $(SLICE_SETUP) flow/vperm_slice/route.tcl
+$(SLICE_ROUTE): $(SLICE_GROUTE) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/route.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/route.tcl,route,ROUTE_THREADS=8)
 
-$(SLICE_FINAL): $(SLICE_ROUTE) $(SLICE_SDC) $(SLICE_SETUP) flow/vperm_slice/final.tcl
+$(SLICE_FINAL): $(SLICE_ROUTE) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/final.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/final.tcl,final)
 
@@ -84,12 +84,12 @@ SLICE_VIEWS := $(SLICE_VIEWS_DIR)/vperm_slice.lef \
 
 slice-views: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS_DIR)/vperm_slice.lef: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_slice.odb $(SLICE_SETUP) \
-		flow/vperm_slice/views.tcl
+$(SLICE_VIEWS_DIR)/vperm_slice.lef: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_slice.odb $(call content,$(SLICE_SETUP)) \
+		$(call content,flow/vperm_slice/views.tcl)
 	$(call slice_layout,flow/vperm_slice/views.tcl,lef,VIEW=lef VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
-$(SLICE_VIEWS_DIR)/vperm_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_slice.odb $(SLICE_SDC) \
-		$(SLICE_SETUP) flow/vperm_slice/views.tcl
+$(SLICE_VIEWS_DIR)/vperm_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_slice.odb $(call content,$(SLICE_SDC)) \
+		$(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/views.tcl)
 	$(call slice_layout,flow/vperm_slice/views.tcl,$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 		CORNER=$(lastword $(subst :, ,$(filter $*:%,$(SLICE_CORNERS)))))
 
@@ -111,7 +111,7 @@ SLICE_EQUIV_LIBS = $(strip $(SYNTH_CELL_LIBS) $(foreach group,INVBUF SIMPLE AO O
 
 slice-equiv: $(SLICE_BUILD)/equiv_place/passed
 
-$(SLICE_BUILD)/equiv_place/passed: $(SLICE_PLACE) tools/equiv.sh
+$(SLICE_BUILD)/equiv_place/passed: $(SLICE_PLACE) $(call content,tools/equiv.sh)
 	rm -f $@
 	EQUIV_NETLIST=place/vperm_slice.v EQUIV_OUT=equiv_place EQUIV_CONSTANTS=scan_en=0 \
 	EQUIV_REMOVE_PORTS=scan_out EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_R \

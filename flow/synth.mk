@@ -3,6 +3,24 @@
 BUILD_DIR ?= build
 RTL_FILES = $(wildcard rtl/*.sv)
 
+# Content stamps. Every stage names its sources through $(call content,FILES),
+# a stamp for each file that is rewritten only when the file's content
+# changes. A fresh checkout or a touched file then reruns no stage, and an
+# edit reruns the stages that read the file.
+STAMP_DIR := $(BUILD_DIR)/stamps
+content = $(foreach file,$(1),$(STAMP_DIR)/$(subst /,__,$(file)).sha)
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(subst __,/,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# The synthesis rule's constraints follow its level, hence the second expansion.
+.SECONDEXPANSION:
+
 # slow corner views; SLVT only where a level needs it
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -30,7 +48,7 @@ synth: synth-slice synth-top
 synth-slice: $(BUILD_DIR)/vperm_slice/synth/synth.v
 synth-top: $(BUILD_DIR)/vperm/synth/synth.v
 
-$(BUILD_DIR)/%/synth/synth.v: constraints/%.sdc tools/synth.tcl $(RTL_FILES)
+$(BUILD_DIR)/%/synth/synth.v: $$(call content,constraints/$$*.sdc tools/synth.tcl $(RTL_FILES))
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
@@ -39,7 +57,7 @@ $(BUILD_DIR)/%/synth/synth.v: constraints/%.sdc tools/synth.tcl $(RTL_FILES)
 # equivalence of the slice netlist with its RTL
 equiv: $(BUILD_DIR)/vperm_slice/equiv/passed slice-equiv
 
-$(BUILD_DIR)/vperm_slice/equiv/passed: $(BUILD_DIR)/vperm_slice/synth/synth.v tools/equiv.sh
+$(BUILD_DIR)/vperm_slice/equiv/passed: $(BUILD_DIR)/vperm_slice/synth/synth.v $(call content,tools/equiv.sh)
 	rm -f $@
 	$(EQUIV) vperm_slice $(BUILD_DIR)/vperm_slice clk
 	touch $@

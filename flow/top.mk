@@ -40,30 +40,30 @@ top-route: $(TOP_ROUTE)
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final/final.gds
 top-gds: $(TOP_BUILD)/final/final.gds
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/vperm/floorplan.tcl \
-		flow/vperm/power.tcl flow/scan/swap.tcl flow/scan/nets.tcl
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/floorplan.tcl) \
+		$(call content,flow/vperm/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/floorplan.tcl,floorplan)
 
-$(TOP_PLACE): $(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SETUP) flow/vperm/place.tcl \
-		flow/vperm/stitch.tcl flow/scan/nets.tcl
+$(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/place.tcl) \
+		$(call content,flow/vperm/stitch.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/place.tcl,place)
 
-$(TOP_CLOCK): $(TOP_PLACE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/clock.tcl
+$(TOP_CLOCK): $(TOP_PLACE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/clock.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/clock.tcl,clock)
 
-$(TOP_GROUTE): $(TOP_CLOCK) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/groute.tcl
+$(TOP_GROUTE): $(TOP_CLOCK) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/groute.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/groute.tcl,groute)
 
 # Detailed routing may take eight threads.
-$(TOP_ROUTE): $(TOP_GROUTE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/route.tcl
+$(TOP_ROUTE): $(TOP_GROUTE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/route.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/route.tcl,route,ROUTE_THREADS=8)
 
-$(TOP_FINAL): $(TOP_ROUTE) $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SETUP) flow/vperm/final.tcl
+$(TOP_FINAL): $(TOP_ROUTE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/final.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/final.tcl,final)
 
@@ -82,8 +82,8 @@ top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
 $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL)
 	signoff run signoff/vperm.toml --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
 
-$(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
-		$(TOP_SETUP) flow/vperm/eco.tcl
+$(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) \
+		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/eco.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/eco.tcl,eco,ROUTE_THREADS=8 PARASITICS=$(abspath $(TOP_ECO_PARASITICS)))
 
@@ -106,3 +106,22 @@ top-picture: $(TOP_PLACE)
 	DEF=$(TOP_BUILD)/place/vperm.def IMAGE=$(abspath $(TOP_BUILD))/place/vperm.png \
 	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/vperm/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+
+# Hand-off views of the top, each in a session of its own: the abstract with
+# the netlist and the functional constraints, and for each corner a timing
+# model and the parasitics, all from the ECO's database.
+TOP_VIEW_STAGE ?= eco
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_VIEWS := $(TOP_VIEWS_DIR)/vperm.lef \
+	$(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS_DIR)/vperm_$(firstword $(subst :, ,$(corner))).lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS_DIR)/vperm.lef: $(TOP_BUILD)/$(TOP_VIEW_STAGE)/vperm.odb $(call content,$(TOP_SDC)) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/views.tcl)
+	$(call top_layout,flow/vperm/views.tcl,lef,VIEW=lef VIEW_STAGE=$(TOP_VIEW_STAGE))
+
+$(TOP_VIEWS_DIR)/vperm_%.lib: $(TOP_BUILD)/$(TOP_VIEW_STAGE)/vperm.odb $(call content,$(TOP_SDC)) $(call content,$(TOP_SETUP)) \
+		$(TOP_SLICE_VIEWS)/vperm_slice_%.lib $(call content,flow/vperm/views.tcl)
+	$(call top_layout,flow/vperm/views.tcl,$*,VIEW=$* VIEW_STAGE=$(TOP_VIEW_STAGE) \
+		CORNER=$(lastword $(subst :, ,$(filter $*:%,$(SLICE_CORNERS)))))
