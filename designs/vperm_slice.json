@@ -56,8 +56,8 @@
       "+test=registers +seed=7",
       "+test=reset_clk +seed=8",
       "+test=reset_cfg +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=reset_odd +seed=13",
+      "+test=release_replay +seed=14",
       "+test=models +seed=12"
     ],
     "timescale": "1ns/1ps"

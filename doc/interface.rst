@@ -384,10 +384,12 @@ Where requests meet
        cleared. Beats in flight are dropped and give no result.
        ``src_ready``, ``idx_ready`` and ``res_valid`` fall on the first
        rising edge of ``clk`` after ``rst_n`` falls and stay low while the
-       domain is in reset. A register transfer in flight is
-       completed by the ``cfg_clk`` front end on its own: a write is lost
-       and a read returns zero. New transfers wait, with ``cfg_ack`` low,
-       until the ``clk`` domain has left reset.
+       domain is in reset. A register transfer in flight completes once,
+       and a write does not outlive the reset. If the ``clk`` side had
+       already answered it, a read returns the register's value from before
+       the reset. Otherwise the ``cfg_clk`` front end completes it on its
+       own, and a read returns zero. New transfers wait, with ``cfg_ack``
+       low, until the ``clk`` domain has left reset.
    * - ``cfg_rst_n`` low in mid-traffic
      - ``cfg_ack`` falls and ``cfg_rdata`` is zero while the front end is
        in reset. Gathers, ``MODE``, ``STATUS`` and the counters are not

@@ -148,6 +148,73 @@ Runs
      - The five counterexamples of the protocol models (doc/models.rst), as
        described below.
      - R1, R2, release pointers, room gate, result buffer depth
+   * - ``+test=reset_odd +seed=13``
+     - Each reset alone after an odd number of transfers, the last a write of
+       ``MODE``, with a write of another value left on the bus and
+       ``cfg_req`` low. ``cfg_rst_n`` is held for 20 ns (the shortest
+       allowed) and 200 ns, from 0.5, 5 and 9.5 ns after a ``cfg_clk`` edge,
+       with gathers running, and a read of ``MODE`` raised in the first
+       cycle after it must return the value written last. Four of these, the
+       first included, end with a clear of ``REPLAY0`` instead, after which
+       replays are counted, so that a second service of the clear shows.
+       ``rst_n`` is held for 30 ns and 150 ns from the same offsets, with
+       ``STATUS`` and the counters set and gathers running, and ``MODE``,
+       ``STATUS``, the counters and ``GROUP`` must read their reset values
+       after it. The odd count is taken alternately since the last ``rst_n``
+       and since the last ``cfg_rst_n``. Then ``rst_n`` falls 0.3, 10.3,
+       20.3 or 30.3 ns after a write or a read request, before its
+       ``cfg_ack``: the write does not outlive the reset, the read returns
+       zero or, when the ``clk`` side answered it before the reset, the
+       value ``MODE`` held before it, and a request raised while ``rst_n``
+       is still low is served after it. Every request
+       must get exactly one ``cfg_ack``, which never rises with ``cfg_req``
+       low, in reset or not.
+     - R5, reset of one domain alone at its minimum, first cycle after
+       each reset
+   * - ``+test=release_replay +seed=14``
+     - Tagged groups A and B of 8 beats fill both halves while a 16-beat
+       group C waits on the source bus, so that C loads into A's half as
+       soon as A is released. A's gather ends in a beat whose lanes need
+       four rows of bank 0 in every slice at ``SEW`` 16 (indices 0, 64,
+       128 and 192, in either order), or rows 0 and 1 at ``SEW`` 8, so
+       that the last pick can read row 0, the first row that C writes.
+       A's gather is one beat, or eight with that beat last, every beat
+       replaying, or the beat before the last replaying, each with A in
+       half 0 and in half 1. B's and C's gathers follow at once. Every
+       result must be its own group's, and the run prints the edge that
+       takes C's first beat against A's last result (one cycle before it
+       in every case).
+     - group release after the last replay of a gather
+
+Test plan for the final drop
+----------------------------
+
+The final drop is not built yet. Its bench adds these runs to the base's,
+and keeps every base run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Covers
+   * - ``+test=generated``
+     - One-beat generated gathers at every ``SEW``, base 0 and stride 1:
+       each slice returns its own elements (slice 1 elements 8 to 15 at
+       ``SEW`` 8), never elements 0 to 7 again. Then multi-beat gathers,
+       whose element numbers continue from beat to beat, and a generated
+       gather right after an index gather and after a reset.
+     - R15, element numbering ``b * 512/SEW + e``
+   * - ``+test=generated_release``
+     - ``SEW`` 8, base 896 and stride -128, a one-beat gather whose set
+       needs eight picks in ``u_slice_0``, with the other half loaded and
+       the next group waiting on the source bus. Every result must be the
+       gather's own group's.
+     - R17, release only with the pick that empties the last set
+   * - ``+test=generated_range``
+     - Generated indices that reach the last beat of a group that has just
+       loaded, at ``SEW`` 64, and past the group's element count.
+     - R4, range from the group's beat count on ``deal_range``
 
 Protocol model cases
 --------------------
@@ -395,8 +462,19 @@ The workload run prints these lines, which the sign-off limits judge.
 Results
 -------
 
-All twelve runs pass in Verilator, together in about 1.8 s (the conflict
-run is the longest, 0.34 s). The workload run prints these figures.
+The bench's twelve runs and the two random runs, which sign-off takes as a
+second bench of the same testbench because a bench holds twelve runs at
+most, all pass in Verilator (``signoff run ... --only design,bench`` at both
+levels). The workload run prints these figures.
+
+``+test=reset_odd`` first failed on two of its cases: a read of ``MODE``
+with ``rst_n`` falling 20.3 or 30.3 ns after the request returned the value
+from before the reset, not zero as the interface then stated. By then the
+``clk`` side had served the read and its answer was on its way, so the front
+end completed it as a normal read before it saw the reset. No crossing can
+tell such an answer from one given a moment earlier, so the interface now
+states that outcome ("Where requests meet"), and the run accepts zero or the
+value from before the reset, nothing else.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,10 @@ module vperm_tb;
 
   localparam int SEW_MIXED = 4;
 
+  localparam int PLACE_LAST = 0;
+  localparam int PLACE_EVERY = 1;
+  localparam int PLACE_BEFORE_LAST = 2;
+
   // clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -447,6 +451,30 @@ module vperm_tb;
     end
     previous_ack = (cfg_ack === 1'b1);
     previous_req = cfg_req;
+  end
+
+  // request and acknowledge count
+  // This check stays on through both resets, unlike the one above, so that
+  // an acknowledge for a request nobody made is caught in reset too.
+  int cfg_requests = 0;
+  int cfg_acks = 0;
+  logic ack_watch = 1'b0;
+  logic counted_req = 1'b0;
+  logic counted_ack = 1'b0;
+  always @(posedge cfg_clk) begin
+    if (cfg_req && !counted_req) begin
+      cfg_requests++;
+    end
+    if (cfg_ack === 1'b1 && !counted_ack) begin
+      cfg_acks++;
+      if (ack_watch && !counted_req) begin
+        $display("ERROR: cycle %0d cfg_ack rose with cfg_req low (acknowledge %0d, %0d requests)", cycle, cfg_acks,
+                 cfg_requests);
+        report_error();
+      end
+    end
+    counted_req = cfg_req;
+    counted_ack = (cfg_ack === 1'b1);
   end
 
   // register transfers
@@ -1453,6 +1481,364 @@ module vperm_tb;
                    "GROUP after random traffic");
   endtask
 
+  // acknowledges at the last reset of each domain
+  int clk_epoch_acks = 0;
+  int cfg_epoch_acks = 0;
+
+  function automatic void check_acks(input string what);
+    if (cfg_acks != cfg_requests) begin
+      $display("ERROR: cycle %0d %s: %0d acknowledges for %0d requests", cycle, what, cfg_acks, cfg_requests);
+      report_error();
+    end
+  endfunction
+
+  // Complete one or two transfers so that the count since `epoch` is odd,
+  // the last of them a write.
+  task automatic odd_ending_in_write(input int epoch, input logic [5:0] address, input logic [31:0] value);
+    if ((cfg_acks - epoch) % 2 != 0) begin
+      check_register_masked(ADDRESS_ID, ID_VALUE, 32'hFFFF_00FF, "ID");
+    end
+    cfg_write_register(address, value);
+  endtask
+
+  // a write of MODE waiting on the bus with cfg_req low
+  task automatic park_write(input logic [31:0] value);
+    @(posedge cfg_clk);
+    cfg_write <= 1'b1;
+    cfg_addr <= ADDRESS_MODE;
+    cfg_wdata <= value;
+  endtask
+
+  // Hold rst_n low for length_ns from now. Traffic stops at once and is
+  // offered again from the moment rst_n rises. What was queued or in flight
+  // is forgotten, as the unit drops it.
+  task automatic clk_reset_pulse(input real length_ns);
+    realtime start;
+    start = $realtime;
+    rst_n = 1'b0;
+    traffic_hold = 1'b1;
+    @(posedge clk);
+    #0.1;
+    forget_traffic();
+    wait_cycles(2);
+    clk_reset_check = 1'b1;
+    #(length_ns - ($realtime - start));
+    clk_reset_check = 1'b0;
+    rst_n = 1'b1;
+    traffic_hold = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // cfg_rst_n alone, offset_ns after a cfg_clk edge, with the port idle and
+  // a write of parked_value on the bus. With on_edge the reset ends on the
+  // first cfg_clk edge after length_ns and the read of MODE is raised on
+  // that edge. Otherwise it ends after exactly length_ns and the read is
+  // raised on the first edge after `gap` idle cycles.
+  // With clear_counter the last transfer before the reset clears REPLAY0
+  // and replays are counted after it, so that a second service of that
+  // transfer shows as a low count.
+  task automatic cfg_reset_idle(input real offset_ns, input real length_ns, input logic on_edge, input int gap,
+                                input logic clear_counter, input logic [31:0] mode_value,
+                                input logic [31:0] parked_value);
+    realtime start;
+    logic [31:0] value;
+    string what;
+    int g;
+    what = $sformatf("cfg_rst_n from +%0.1f ns for %0.1f ns", offset_ns, length_ns);
+    // The clear is written with the unit idle, because the model counts a
+    // beat's replays when the beat is taken and the unit when it is picked.
+    if (clear_counter) begin
+      cfg_write_register(ADDRESS_MODE, mode_value);
+      wait_idle();
+      odd_ending_in_write(clk_epoch_acks, ADDRESS_REPLAY, 32'd0);
+      g = new_group(16, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        add_index_beat(g, 2'd1, conflict_indices(16, 8'hFF), k == 3, 1'b0, k == 0);
+      end
+      wait_idle();
+    end else begin
+      odd_ending_in_write(clk_epoch_acks, ADDRESS_MODE, mode_value);
+    end
+    park_write(parked_value);
+
+    @(posedge cfg_clk);
+    #(offset_ns);
+    start = $realtime;
+    cfg_reset_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    if (on_edge) begin
+      do begin
+        @(posedge cfg_clk);
+      end while ($realtime - start < length_ns);
+      cfg_rst_n <= 1'b1;
+    end else begin
+      #(length_ns);
+      cfg_rst_n = 1'b1;
+      repeat (gap + 1) @(posedge cfg_clk);
+    end
+    cfg_epoch_acks = cfg_acks;
+
+    cfg_raise(1'b0, ADDRESS_MODE, 32'd0);
+    cfg_complete(ADDRESS_MODE, value, 16);
+    cfg_reset_window = 1'b0;
+    if (value !== mode_value) begin
+      $display("ERROR: cycle %0d %s: MODE reads %h, expected %h (%h was parked)", cycle, what, value, mode_value,
+               parked_value);
+      report_error();
+    end
+    check_acks(what);
+    if (clear_counter) begin
+      check_register(ADDRESS_REPLAY, {16'd0, replay_model[0]}, {what, ", REPLAY0 counted after its clear"});
+    end
+  endtask
+
+  // rst_n alone, offset_ns after a cfg_clk edge, with the port idle, a write
+  // of parked_value on the bus, STATUS and the counters set and gathers
+  // running. odd_since_cfg counts the transfers since the last cfg_rst_n
+  // rather than since the last rst_n.
+  task automatic clk_reset_idle(input real offset_ns, input real length_ns, input int gap, input logic odd_since_cfg,
+                                input logic full_check, input logic [31:0] mode_value,
+                                input logic [31:0] parked_value);
+    int g;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("rst_n from +%0.1f ns for %0.1f ns", offset_ns, length_ns);
+
+    // STATUS and the counters set
+    cfg_write_register(ADDRESS_MODE, mode_value);
+    g = new_group(64, 1'b0);
+    for (int k = 0; k < 3; k++) begin
+      add_index_beat(g, 2'd1, conflict_indices(64, 8'hFF), 1'b0, 1'b0, k == 0);
+    end
+    add_index_beat(g, 2'd2, make_indices(64, 2'd2, KIND_INSIDE), 1'b1, 1'b1, 1'b0);
+    wait_idle();
+    check_register(ADDRESS_STATUS, 32'h3, {what, ", STATUS before"});
+    check_register(ADDRESS_REPLAY, {16'd0, replay_model[0]}, {what, ", REPLAY0 before"});
+
+    // gathers in flight, then the reset
+    src_stall_percent = 20;
+    idx_stall_percent = 20;
+    g = new_group(64, 1'b1);
+    add_gather(g, 64, SEW_MIXED, KIND_INSIDE, 0);
+    odd_ending_in_write(odd_since_cfg ? cfg_epoch_acks : clk_epoch_acks, ADDRESS_MODE, mode_value);
+    park_write(parked_value);
+    @(posedge cfg_clk);
+    #(offset_ns);
+    clk_reset_pulse(length_ns);
+    clk_epoch_acks = cfg_acks;
+    src_stall_percent = 0;
+    idx_stall_percent = 0;
+
+    // the first request after it
+    repeat (gap + 1) @(posedge cfg_clk);
+    cfg_raise(1'b0, ADDRESS_MODE, 32'd0);
+    cfg_complete(ADDRESS_MODE, value, 40);
+    if (value !== 32'd0) begin
+      $display("ERROR: cycle %0d %s: MODE reads %h, expected the reset value (%h written, %h parked)", cycle, what,
+               value, mode_value, parked_value);
+      report_error();
+    end
+    check_acks(what);
+    if (full_check) begin
+      check_model_registers(what);
+    end else begin
+      check_register(ADDRESS_STATUS, 32'h0, what);
+      check_register(ADDRESS_REPLAY, 32'h0, what);
+    end
+    check_register(ADDRESS_GROUP, group_value(2'd0, 2'd0, 1'b0, 1'b0, 0, 0), what);
+  endtask
+
+  // rst_n alone, delay_ns after a request rises that follows an odd number
+  // of transfers. The transfer completes once: a write does not outlive the
+  // reset, and a read returns zero, or MODE's value from before the reset
+  // when the clk side answered it first. A request raised while rst_n is
+  // still low waits.
+  task automatic clk_reset_in_flight(input logic write, input real delay_ns, input real length_ns,
+                                     input logic [31:0] mode_value, input logic [31:0] other_value);
+    logic [31:0] value;
+    string kind;
+    string what;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    what = $sformatf("rst_n %0.1f ns after a %s request, for %0.1f ns", delay_ns, kind, length_ns);
+    odd_ending_in_write(clk_epoch_acks, ADDRESS_MODE, mode_value);
+    fork
+      begin
+        cfg_transfer(write, ADDRESS_MODE, other_value, value, 40);
+        if (!write && value !== 32'd0 && value !== mode_value) begin
+          $display("ERROR: cycle %0d %s: the read returned %h", cycle, what, value);
+          report_error();
+        end
+        clk_epoch_acks = cfg_acks;
+        if (rst_n === 1'b0) begin
+          @(posedge cfg_clk);
+          cfg_raise(1'b0, ADDRESS_MODE, 32'd0);
+          while (rst_n === 1'b0) begin
+            @(posedge cfg_clk);
+            if (cfg_ack === 1'b1) begin
+              $display("ERROR: cycle %0d %s: a request raised in reset was served before rst_n rose", cycle, what);
+              report_error();
+            end
+          end
+          cfg_complete(ADDRESS_MODE, value, 40);
+          if (value !== 32'd0) begin
+            $display("ERROR: cycle %0d %s: a read raised in reset returned %h", cycle, what, value);
+            report_error();
+          end
+        end
+      end
+      begin
+        wait (cfg_req === 1'b1);
+        #(delay_ns);
+        clk_reset_pulse(length_ns);
+      end
+    join
+    check_register(ADDRESS_MODE, 32'h0, what);
+    check_acks(what);
+  endtask
+
+  task automatic test_reset_odd();
+    real offsets [3] = '{0.5, 5.0, 9.5};
+    int g;
+    ack_watch = 1'b1;
+    check_acks("after reset");
+
+    // cfg_rst_n alone, for the shortest allowed time and longer
+    // The first reset follows a clear of REPLAY0, because a second service
+    // of a MODE write would not show, and it would leave the toggles of such
+    // a design one transfer apart from our count for every later reset.
+    cfg_write_register(ADDRESS_MODE, 32'h2);
+    src_stall_percent = 10;
+    idx_stall_percent = 10;
+    for (int k = 0; k < 3; k++) begin
+      for (int hold = 0; hold < 2; hold++) begin
+        g = new_group(16 + random_below(49), 1'b1);
+        add_gather(g, 24, SEW_MIXED, KIND_INSIDE, 3);
+        cfg_reset_idle(offsets[k], hold ? 200.0 : 20.0, 1'b0, 0, 1'(hold == 0), 32'(2 + hold), 32'h1);
+      end
+    end
+    cfg_reset_idle(9.5, 20.0, 1'b1, 0, 1'b0, 32'h3, 32'h1);
+    cfg_reset_idle(0.5, 20.0, 1'b0, 8, 1'b1, 32'h2, 32'h1);
+    wait_idle();
+    check_model_registers("after cfg_rst_n alone");
+
+    // rst_n alone with the port idle
+    for (int k = 0; k < 3; k++) begin
+      for (int hold = 0; hold < 2; hold++) begin
+        clk_reset_idle(offsets[k], hold ? 150.0 : 30.0, (k == 2 && hold == 0) ? 8 : 0, 1'((k + hold) % 2),
+                       k == 0, 32'(2 + hold), 32'h1);
+      end
+    end
+
+    // rst_n alone with a transfer in flight
+    for (int step = 0; step < 4; step++) begin
+      clk_reset_in_flight(1'b1, 10.0 * step + 0.3, 30.0, 32'h2, 32'h1);
+    end
+    for (int step = 0; step < 4; step++) begin
+      clk_reset_in_flight(1'b0, 10.0 * step + 0.3, 30.0, 32'h2, 32'h1);
+    end
+    clk_reset_in_flight(1'b1, 10.3, 150.0, 32'h3, 32'h1);
+    clk_reset_in_flight(1'b1, 30.3, 150.0, 32'h3, 32'h1);
+    clk_reset_in_flight(1'b0, 0.3, 150.0, 32'h3, 32'h1);
+
+    // the unit works on
+    g = new_group(32, 1'b1);
+    add_gather(g, 16, SEW_MIXED, KIND_RANDOM, 0);
+    wait_idle();
+    check_model_registers("after the resets");
+    check_register(ADDRESS_GROUP, group_value(2'd0, 2'd0, 1'b1, 1'b1, 0, 0), "GROUP after the resets");
+    check_acks("after the resets");
+    ack_watch = 1'b0;
+  endtask
+
+  // SEW 16: the four elements of every slice read rows 0 to 3 of bank 0.
+  // SEW 8: the lanes of every slice alternate between rows 0 and 1 of bank
+  // 0. Lanes are served lowest first, so with `descending` the last pick
+  // reads row 0, the row that the next group's first beat writes.
+  function automatic logic [511:0] replay_indices(input logic [1:0] sew, input logic descending);
+    logic [511:0] indices;
+    int row;
+    indices = '0;
+    if (sew == 2'd1) begin
+      for (int e = 0; e < 32; e++) begin
+        row = descending ? 3 - e % 4 : e % 4;
+        indices = set_index(indices, 2'd1, e, 64'(64 * row + (e / 4) % 4));
+      end
+    end else begin
+      for (int e = 0; e < 64; e++) begin
+        row = ((e % 2 == 0) == descending) ? 1 : 0;
+        indices = set_index(indices, 2'd0, e, 64'(128 * row + e % 8));
+      end
+    end
+    return indices;
+  endfunction
+
+  // Groups A and B fill both halves and C waits on the source bus for A's
+  // half. A's gather has `length` beats and the replaying sets at `place`,
+  // then B's and C's gathers follow at once.
+  task automatic release_case(input logic [1:0] sew, input int length, input int place, input logic descending);
+    int first;
+    int second;
+    int third;
+    int half;
+    logic replays;
+    string where;
+    string order;
+    half = groups_loaded % 2;
+    first = new_group(8, 1'b1, 4'hA);
+    second = new_group(8, 1'b1, 4'hB);
+    third = new_group(16, 1'b1, 4'hC);
+    wait_group_loaded(second);
+    if (group_first_edge[third] != 0) begin
+      $display("ERROR: cycle %0d group C taken while both halves were full", cycle);
+      report_error();
+    end
+
+    for (int k = 0; k < length; k++) begin
+      case (place)
+        PLACE_LAST: replays = k == length - 1;
+        PLACE_EVERY: replays = 1'b1;
+        default: replays = k == length - 2;
+      endcase
+      add_index_beat(first, sew, replays ? replay_indices(sew, descending) : make_indices(8, sew, KIND_CLEAN),
+                     k == length - 1, 1'b0, k == 0);
+    end
+    add_gather(second, 2, sew, KIND_CLEAN, 0);
+    add_gather(third, 4, sew, KIND_INSIDE, 0);
+    wait_idle();
+
+    case (place)
+      PLACE_LAST: where = "the last beat";
+      PLACE_EVERY: where = "every beat";
+      default: where = "the beat before the last";
+    endcase
+    order = "up";
+    if (descending) begin
+      order = "down";
+    end
+    $display("release_replay SEW %0d, %0d-beat gather, replays on %s, rows %s, A in half %0d: C's first beat taken %0d cycles after A's last result, %0d after A's last index beat",
+             8 << sew, length, where, order, half,
+             group_first_edge[third] - gather_last_result[first], group_first_edge[third] - gather_last_edge[first]);
+  endtask
+
+  task automatic test_release_replay();
+    cfg_write_register(ADDRESS_MODE, 32'h2);
+
+    // 21 groups a pass, so that A takes half 0 and then half 1
+    for (int pass = 0; pass < 2; pass++) begin
+      release_case(2'd1, 1, PLACE_LAST, 1'b0);
+      release_case(2'd1, 1, PLACE_LAST, 1'b1);
+      release_case(2'd1, 8, PLACE_LAST, 1'b1);
+      release_case(2'd1, 8, PLACE_EVERY, 1'b1);
+      release_case(2'd1, 8, PLACE_BEFORE_LAST, 1'b1);
+      release_case(2'd0, 1, PLACE_LAST, 1'b1);
+      release_case(2'd0, 8, PLACE_LAST, 1'b1);
+    end
+    check_model_registers("release_replay");
+  endtask
+
   initial begin
     if ($value$plusargs("test=%s", test_name)) begin
     end
@@ -1478,6 +1864,8 @@ module vperm_tb;
       "reset_cfg": test_reset_cfg();
       "random": test_random();
       "models": test_models();
+      "reset_odd": test_reset_odd();
+      "release_replay": test_release_replay();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         report_error();
