@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete case worked through the plan,
 and the design carries its fix. R11 was found while the slice's port table
-was written, and R12 to R14 while the plan's figures were derived. The
+was written, and R12 to R14 while the plan's figures were derived. R15 to
+R18 come from a second review of the plan, after the first full layout. The
 figures in the failing cases are the review's estimates, since no flow or
 simulation had run. Figures in the fixes are measured, and each names the
 run record or document that gives it.
@@ -91,11 +92,12 @@ run record or document that gives it.
        stops at the vias onto them, so the drop along M6 between two M7
        taps is in neither (0.3% at a 20 um pitch, 1.3% at 40 um).
      - medium
-     - M7 straps at 20.544 um, a fifth of the column pitch, with VDD at
-       7.200 + 20.544k um from each column's west edge
-       (runs/top_place_first.rst). The slice's check is fed at those
-       crossings and the top's draws each slice's power at its pins. The
-       drop along M6 between taps is 0.40% (estimate).
+     - M7 straps at a fixed pitch that divides the column pitch, with the
+       slice's check fed at those crossings and the top's drawing each
+       slice's power at its pins. At 20.544 um (VDD at 7.200 + 20.544k um
+       from each column's west edge) the slice dropped 2.20%
+       (runs/slice_signoff_first.rst); at 6.848 um (0.544 + 6.848k um) and
+       with a denser slice grid, 0.62% (runs/slice_route_second.rst).
      - ``scripts/check_top_floorplan.py`` (strap pitch, offset, pairs and
        tracks), and the IR checks of both levels in sign-off
    * - R8
@@ -142,9 +144,9 @@ run record or document that gives it.
        four 99 um columns and three 5 um channels make 456 um, not the
        440 um given for the top.
      - low
-     - Strips sized by their contents. The top is 435.024 x 209.520 um
-       (aspect 2.08), with strips of 15.984 um west and 13.032 um east
-       (runs/top_place_first.rst).
+     - Strips sized by their contents. The top is 439.074 x 209.520 um
+       (aspect 2.10), with strips of 20.016 um west and 13.050 um east
+       (runs/top_route_first.rst).
      - ``scripts/check_top_floorplan.py`` (outline, aspect, channels) and
        ``scripts/check_targets.py``
    * - R13
@@ -165,3 +167,61 @@ run record or document that gives it.
      - 78 wires in and ``deal_credit`` out, 79 in all, as in the RTL and
        the plan's slice port table.
      - ``scripts/check_floorplan.py`` (every port placed on its edge)
+   * - R15
+     - Final drop, SEW 8, a one-beat generated gather with base 0 and
+       stride 1. All eight slices are the same block with the same deal
+       inputs, and no pin tells a slice its place, so each forms elements
+       0 to 7 and the result repeats them eight times. The drop keeps the
+       base's pins, so it cannot add one.
+     - high
+     - ``slice_id[2:0]`` on the slice's north edge in the base, tied to the
+       slice's number in the top and read nowhere in the base. The plan
+       ("Final RTL drop") defines ``n = b * 512/SEW + e``, with each slice
+       counting ``b`` from the gather's first beat.
+     - The slice's LEF (pins frozen with ``slice_id``); the final drop's
+       generated-index runs (doc/verification.rst, test plan), not built
+       yet
+   * - R16
+     - One register write completes, so the request and answer toggles are
+       both 1, and the bus then shows another write with ``cfg_req`` low.
+       Resetting one domain alone would return its toggle to 0, and the
+       other side would serve the stale bus as a new request.
+     - high
+     - Already handled. ``cfg_rst_n`` never resets the request toggle or
+       the front end's synchronizers, and a new request waits until the
+       toggles agree. A reset of ``clk`` clears the answer toggle, and the
+       front end, which sees that reset through a synchronizer, clears the
+       request toggle while it lasts. ``rst_n`` must be held for three
+       ``cfg_clk`` periods (Interface, "Clocks and resets"). The run also
+       showed that a read in flight when ``rst_n`` falls returns the value
+       from before the reset if the ``clk`` side answered first, and the
+       interface now says so.
+     - ``+test=reset_odd``: each reset alone after an odd number of
+       transfers, with a different write on the idle bus, and a request in
+       the first cycle after each reset
+   * - R17
+     - Final drop, SEW 8, base 896 and stride -128: the eight lanes of
+       ``u_slice_0`` read rows 7 to 0 of bank 0, so the gather's last set
+       takes eight picks. A release at its first pick lets the next group
+       write row 0 of the half five edges later, before lane 7 reads it.
+     - high
+     - Already handled in the base, where a set takes at most four picks.
+       ``ctl_release`` and the slice's loaded mark change only with the
+       pick that empties the last set's pending mask. The plan states the
+       rule for the final drop (Flow control, Final RTL drop).
+     - ``+test=release_replay`` (base, four picks, next group waiting);
+       the final drop's eight-pick case goes into its test plan
+   * - R18
+     - The top's M7 straps have a fixed pitch and the slices repeat every
+       column pitch. If the pitch did not divide the column pitch, the
+       slices of column 1 would see their taps shifted, with longer unfed
+       M6 ends beside the edge macros, while one slice IR check judged
+       column 0 only.
+     - medium
+     - Already handled. The column pitch (102.72 um) is a whole number of
+       strap pitches (15 x 6.848 um since the second layout, 5 x 20.544 um
+       before), so every slice sees the same taps, and the slice's IR check
+       is fed at them.
+     - ``scripts/check_top_floorplan.py``: ``straps.columns`` and
+       ``straps.slice_taps``, which compares the taps over every slice with
+       the slice's IR feed points

@@ -277,13 +277,14 @@ deals one set to each. ``deal_credit`` returns it when the set leaves the
 queue head. The deal has no ready, so the slice's deal input register and
 queue together must hold ``IQ_DEPTH`` sets.
 
-A slice raises ``ctl_release`` in the cycle after it picks the last set of a
-gather. Releases come in gather order and gathers alternate halves, so the
+A slice raises ``ctl_release`` in the cycle after the pick that serves the
+last pending lane of a gather's last set. A set with conflicts takes several
+picks, and the half must stay unwritten until the last of them has read it. Releases come in gather order and gathers alternate halves, so the
 top keeps one bit per slice and half and a one-bit pointer per slice. A half
 returns to empty when all eight slices have released it, and only then does
 ``src_ready`` take the next group into it. A slice sets its own loaded flag
 for a half when its write register holds the half's last beat and clears it
-when it picks the half's last set.
+with that same pick.
 
 Slice ports
 -----------
@@ -320,8 +321,9 @@ Slice ports
      - north
      - M5
    * - Control
-     - ``ctl_mode[1:0]`` in, ``ctl_replay``, ``ctl_release`` out
-     - 2 in, 2 out
+     - ``slice_id[2:0]``, ``ctl_mode[1:0]`` in, ``ctl_replay``,
+       ``ctl_release`` out
+     - 5 in, 2 out
      - north
      - M5
    * - Clock, reset, test
@@ -339,7 +341,10 @@ source port register drives ``u_slice_0`` and ``u_slice_4``, and each slice's
 
 For a generated beat of the final drop, ``deal_element`` holds base and
 stride and ``deal_range`` the group's beat count. In the base ``deal_gen`` is
-0, and a refused beat is dealt with ``deal_range`` all zero. Every slice
+0, and a refused beat is dealt with ``deal_range`` all zero. ``slice_id`` is
+the slice's number (0 to 7, the same as its 64-bit lane of the result), tied
+in the top. The base reads neither ``deal_gen`` nor ``slice_id``; both are
+there so that the pins hold for the final drop. Every slice
 output comes straight from a flop. ``res_ready`` comes straight from a flop
 of the skid buffer, and the slice uses it only to advance its own output
 register. ``rst_n`` is the top's synchronized reset, which the slice
@@ -431,7 +436,10 @@ edges of a pair face its channel and the read data pins lie next to the
 band. Pairs stand 1 um apart and the outer macros are flush with the core
 edge, which makes the row, and the slice, 97.848 um wide on the site grid.
 Macro halos are 0.5 um, which keeps 6 um of each channel for cells, and
-macro rings go over the macros.
+macro rings go over the macros. The macro rows are flush with the north and
+south edges, but the standard-cell rows stop one row (0.27 um) short of
+them, so that no rail or strap end reaches past the outline, where the top
+routes along the slice (runs/slice_route_second.rst).
 
 The height comes from the 51% rule, with utilization taken as the
 synthesized standard-cell area over the core less the macros:
@@ -442,7 +450,8 @@ synthesized standard-cell area over the core less the macros:
      = (2,231 / 0.51 + 16 * 234.1) / 97.848
      = (4,375 + 3,745) / 97.848 = 83.0 um
 
-Rounded up to whole 0.27 um rows, that is 308 rows, and the slice is
+Rounded up to whole 0.27 um rows, that is 308 rows (306 of them hold
+cells), and the slice is
 97.848 x 83.160 um (aspect 1.18, runs/slice_place_iq24.rst). Each 100 um² of
 synthesized cells moves the height by about 2 um. Placement brings the
 utilization to 0.619 and routing to 0.690 (runs/slice_route_first.rst).
@@ -458,18 +467,20 @@ The 521 source pins of each side take M4 in the band and M6 along the whole
 edge, over the macros too, where M6 is free. The band alone holds too few
 tracks for them at every second track (runs/slice_place_first.rst). Each
 ``src_in`` bit and its ``src_out`` bit share a height and a layer, so a row
-passes the bus straight through. The 169 north pins take M5 along the north
+passes the bus straight through. The 172 north pins take M5 along the north
 edge.
 
 Top
 ~~~
 
-The top is 435.024 x 209.520 um (aspect 2.08), long axis west to east, on M1
-to M7 (runs/top_place_first.rst). The slices stand in two rows of four on a
+The top is 439.074 x 209.520 um (aspect 2.10), long axis west to east, on M1
+to M7. The west strip grew from 16 to 20 um after the first routing, where
+its upright tracks ran short at the mouth of the row channel
+(runs/top_route_first.rst). The slices stand in two rows of four on a
 column pitch of 102.72 um, the slice width and a channel of about 5 um
 rounded to a whole multiple of 0.96 um, which leaves 4.872 um between
 columns and 4.960 um between the rows. The multiple of 0.96 um keeps every
-slice on the same M5 track offset and lets five M7 strap pitches of whole
+slice on the same M5 track offset and lets fifteen M7 strap pitches of whole
 tracks fill each column. The
 north row (``u_slice_0`` to ``u_slice_3``) is R0 and the south row
 (``u_slice_4`` to ``u_slice_7``) is mirrored about X, so that every slice's
@@ -482,8 +493,8 @@ north edge faces the die edge.
      - Parts
      - Total
    * - West to east
-     - west strip 15.984 + 3 x 102.720 + 97.848 + east strip 13.032
-     - 435.024 um
+     - west strip 20.016 + 3 x 102.720 + 97.848 + east strip 13.050
+     - 439.074 um
    * - South to north
      - south strip 19.016 + 83.160 + 4.960 + 83.160 + north strip 19.224
      - 209.520 um
@@ -679,41 +690,43 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 3% static drop of the specification is split into 1.0% for the slice and
-2.0% for the top, at 1.5 mW a macro. The slice grid is M1 and M2 rails, M5 and
-M6 straps (0.288 um wide at a 5.4 um pitch) and rings over the macros joined
-from M4 to M5. Its supply pins are the M6 straps. The top adds M7 straps over
-everything, joined to the slices' M6 pins where they cross.
+2.0% for the top, at 1.5 mW a macro. The slice grid is M1 and M2 rails, M5
+straps every 2.7 um, M6 straps (0.288 um wide at a 5.4 um pitch), and five
+M5 pairs over each macro joined to its M4 bars. Its supply pins are the M6
+straps. The top adds M7 straps over everything, joined to the slices' M6
+pins where they cross.
 
-The drop along M6 between two M7 taps grows with the square of the tap
-spacing: about 0.3% at 20 um and 1.3% at 40 um with the kit's default straps
-(4.32 um pitch). Our 5.4 um pitch puts 25% more current on each strap. The
-M7 pitch must also divide the 102.72 um column pitch, so that every slice
-sees its taps at the same places and one slice IR check holds for all eight,
-and it must be a whole number of 0.064 um M7 tracks.
+The sign-off check counts each macro at its Liberty power at 900 MHz plus
+the specification's 1.5 mW, about 6.5 mW a macro, and the macros draw 104 of
+the slice's 110 mW (runs/slice_signoff_first.rst). Their current reaches
+them along the M6 straps, so the drop along M6 between two M7 taps grows
+with the square of the tap spacing. The M7 pitch must also divide the
+102.72 um column pitch, so that every slice sees its taps at the same
+places and one slice IR check holds for all eight, and it must be a whole
+number of 0.064 um M7 tracks. 102.72 um is 1,605 tracks, 3 x 5 x 107, so
+the pitches that qualify are 102.72 / 5 = 20.544 um and 102.72 / 15 =
+6.848 um (107 tracks).
 
-* 102.72 / 5 = 20.544 um (321 tracks): 0.3% x (20.544 / 20)² x 1.25 = 0.40%
-* 102.72 / 4 = 25.68 um: 0.62%, too much of the slice's 1.0%
-* 102.72 / 6 = 17.12 um: not on the track grid
+At 20.544 um the slice dropped 2.20%: 10.6 mV along M6 and 4.4 mV in the
+macro grid (runs/slice_signoff_first.rst). Fed along the whole of each M6
+strap, with M5 every 2.7 um, it dropped 0.63%, so the grid under M6 alone
+stays within the share, and at 6.848 um the span along M6 between taps is
+a ninth of what it was (estimate 0.9%). The pitch is 6.848 um. Each pair
+is a VDD and a VSS strap 0.544 um wide, VSS 0.832 um (13 tracks) east of
+VDD. The VDD straps lie at 0.544 + 6.848k um from each column's west edge,
+which is die x = 6.864 + 6.848k um, and the pairs stand centred on the
+slice, so that the M6 ends beyond the outer taps are at most 1.4 um long.
+The straps take about 16% of M7. The slice measured 0.62% with this grid
+(runs/slice_route_second.rst).
 
-The pitch is 20.544 um, which leaves 0.60% for the rails, the M5 straps and
-the vias (estimate). Each pair is a VDD and a VSS strap 1.024 um wide, VSS
-1.28 um east of VDD. The VDD straps lie at 7.200 + 20.544k um from each
-column's west edge, which is die x = 2.640 + 20.544k um
-(runs/top_place_first.rst). Five pairs cross each slice, joined to it at 160
-M6 to M7 vias, and the M6 ends beyond the outer taps are 7.2 um at both
-sides. Fed from one side, such an end drops 4 x 7.2² / 20.544² = 0.49 times a
-span between taps. The straps take about 10% of M7.
-
-The slice's IR check is fed at these crossings (7.200 + 20.544k um from its
-west edge), not along the whole of each M6 strap, so it sees the drop along
-M6 between taps. The top's check draws each slice's power at its pins. We
-estimate 32 mW a slice (24 mW of macros and about 8 mW of cells), so each M7
-strap carries about 0.1 mA/um at 0.7 V. M7 at 0.4 Ω/sq gives 0.39 Ω/um for a
-1.024 um strap, and between chip grid landings ``P`` apart the drop is
-0.1 mA/um x 0.39 Ω/um x P² / 8. For ``P`` = 36 um that is 6.3 mV, 0.9%, which
-leaves 1.1% of the top's 2.0% for the vias into the slices and the strips'
-own grid. The top's check is fed at M8 landings every 36 um on each strap,
-and that pitch is what the chip grid must meet.
+The slice's IR check is fed at these crossings (``scripts/slice_feed_points.py``
+writes them into the slice's sign-off configuration), not along the whole
+of each M6 strap, so it sees the drop along M6 between taps. The top's
+floorplan check compares the taps over every slice with those feed points.
+The top's check draws each slice's power at its pins and is fed where the
+chip grid's M8 straps land on the top's M7 straps, every 36 um from 18 um
+above the south edge (``scripts/top_feed_points.py``). That landing pitch is
+what the chip grid must meet (doc/integration.rst).
 
 Vt mix
 ~~~~~~
@@ -737,6 +750,25 @@ destination element ``n``, with base and stride on the index bus and
 register. In each slice an adder per lane and a select go ahead of the
 decoded-request register, in the stage from the deal input register, which
 is off the pick loop. The latency stays at 8 cycles.
+
+Element ``n`` of a generated gather counts from the gather's first beat.
+For element position ``e`` (0 to 512/SEW - 1) of the gather's beat ``b``,
+``n = b * 512/SEW + e``, so a one-beat gather at SEW 8 with base 0 and
+stride 1 returns source elements 0 to 63. Every slice receives the same
+base and stride, so each must know which positions it owns: slice ``s``
+holds ``e = s * 64/SEW`` to ``(s + 1) * 64/SEW - 1``. The slice takes ``s``
+from its ``slice_id`` pins and counts ``b`` itself, from 0 at the first set
+dealt after a set with ``deal_last``. The pins are in the base's outline, so
+the drop needs no new one.
+
+Generated indices reach every row of a bank. At SEW 8 with base 896 and
+stride -128, the eight lanes of ``u_slice_0`` read rows 7 down to 0 of bank
+0, and the set takes eight picks. Its last read is latched eight edges
+after its first pick, while a new group can write row 0 of the half five
+edges after that pick once the half is released. The rule above, release
+only with the pick that empties the last set's pending mask, keeps such a
+set's reads ahead of the next group's writes. The base already follows it,
+where a set takes at most four picks (SEW 16).
 
 For a generated beat the slice forms its own range flags, from the group's
 beat count that the top puts on ``deal_range``. A count of the slice's own

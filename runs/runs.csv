@@ -20,3 +20,9 @@ top_route_second,groute,-0.178,-2.929,-0.003,0,,3169
 top_route_second,route,-0.110,-1.894,0.014,,0,3226
 top_route_second,final,-0.110,-1.894,0.014,,0,3226
 top_route_second,eco,0.009,0.000,0.014,,0,3227
+slice_route_second,place,0.040,0.000,0.008,,,2861
+slice_route_second,clock,0.154,0.000,0.010,,,
+slice_route_second,groute,0.126,0.000,0.011,0,,
+slice_route_second,route,0.144,0.000,0.011,,0,
+slice_route_second,final,0.144,0.000,0.011,,0,3063
+slice_route_second,signoff,0.178,0.000,0.010,,0,3063
