@@ -747,6 +747,10 @@ module vperm_tb;
     cfg_rst_n = 1'b0;
     #50.0;
     @(posedge cfg_clk);
+    // The transfer counts start once the reset has acted, since a netlist
+    // starts from random state.
+    cfg_requests = 0;
+    cfg_acks = 0;
     cfg_rst_n <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b1;
