@@ -48,7 +48,11 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with ::no_port_drivers set to 1, since
+# a view would count the clock driver into every arc.
+if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # budgets against the mean clock arrival at the registers

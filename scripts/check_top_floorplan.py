@@ -22,11 +22,11 @@ TOP_LAYER = "M7"
 SLICE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # M7 supply pairs: VDD at die x = offset + k * pitch, VSS east of it
-STRAP_PITCH_UM = 20.544
+STRAP_PITCH_UM = 6.848
 STRAP_OFFSET_UM = 6.672
 STRAP_WIDTH_UM = 1.024
 STRAP_VSS_SHIFT_UM = 1.28
-STRAPS_PER_COLUMN = 5
+STRAPS_PER_COLUMN = 15
 M7_TRACK = (0.016, 0.064)
 EPSILON = 0.0015
 EDGE_RULES = [
@@ -120,6 +120,14 @@ def read_def(path):
 def tcl_setting(path, name):
     match = re.search(rf"^\s*set\s+{name}\s+(\S+)", Path(path).read_text(), re.M)
     return match.group(1) if match else None
+
+
+def slice_feed_columns(path):
+    """The x positions of the slice IR check's feed points, by net."""
+    import tomllib
+    power = tomllib.loads(Path(path).read_text()).get("power", {})
+    return {net: tuple(sorted({round(point[1], 3) for point in points}))
+            for net, points in power.get("sources", {}).items()}
 
 
 def overlaps(a, b):
@@ -282,9 +290,11 @@ def check(args, checks):
     channel_ok = len(channel_vdd) == COLUMNS and len(clear) == COLUMNS and len(in_channels) == COLUMNS
     checks.judge("straps.channels", channel_ok,
                  f"{len(channel_vdd)} VDD channel straps, {len(clear)} clear of the slices, {COLUMNS} wanted")
-    # A VDD strap whose VSS would fall outside the die stands alone.
+    # A strap whose partner would fall outside the die stands alone.
     paired = [x for x in vdd if x + STRAP_VSS_SHIFT_UM + STRAP_WIDTH_UM / 2 <= die[2]]
-    pairs_ok = len(vss) == len(paired) and all(abs(b - a - STRAP_VSS_SHIFT_UM) < EPSILON for a, b in zip(paired, vss))
+    paired_vss = [x for x in vss if x - STRAP_VSS_SHIFT_UM - STRAP_WIDTH_UM / 2 >= die[0]]
+    pairs_ok = len(paired_vss) == len(paired) and all(abs(b - a - STRAP_VSS_SHIFT_UM) < EPSILON
+                                                      for a, b in zip(paired, paired_vss))
     widths_ok = all(abs(s[1] - STRAP_WIDTH_UM) < EPSILON for s in straps["VDD"] + straps["VSS"])
     spans_ok = all(s[2] <= die[1] + 0.1 and s[3] >= die[3] - 0.1 for s in straps["VDD"] + straps["VSS"])
     checks.judge("straps.pairs", pairs_ok and widths_ok and spans_ok,
@@ -303,6 +313,15 @@ def check(args, checks):
                     vias[index] += 1
     joined_ok = min(vias.values()) > 0 and len(set(vias.values())) == 1
     checks.judge("straps.slices_joined", joined_ok, f"M6 to M7 vias on each slice {sorted(set(vias.values()))}")
+    # Every slice must see its M7 taps where the slice's own IR check is fed.
+    feed = slice_feed_columns(args.slice_config)
+    for net, xs in (("VDD", vdd), ("VSS", vss)):
+        seen = set()
+        for index, box in boxes.items():
+            seen.add(tuple(round(x - box[0], 3) for x in xs if box[0] <= x <= box[2]))
+        taps_ok = len(seen) == 1 and seen.pop() == feed.get(net)
+        checks.judge(f"straps.slice_taps.{net}", taps_ok,
+                     f"{net} taps over each slice against the slice's IR feed points {feed.get(net)}")
 
     # scan chains
     inst_nets = {}
@@ -400,6 +419,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build/vperm"))
     parser.add_argument("--slice-lef", default=str(ROOT / "build/vperm_slice/views/vperm_slice.lef"))
+    parser.add_argument("--slice-config", default=str(ROOT / "signoff/vperm_slice.toml"))
     args = parser.parse_args()
     checks = Checks()
     try:

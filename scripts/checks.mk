@@ -5,7 +5,7 @@ CHECKS_DIR := $(BUILD_DIR)/own-checks
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 FLAT_TIMING ?= tools/flat_timing.sh
 
-latest_netlist = $(firstword $(wildcard $(foreach stage,final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
+latest_netlist = $(firstword $(wildcard $(foreach stage,eco final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
 SCAN_SLICE_NETLIST ?= $(call latest_netlist,vperm_slice)
 SCAN_TOP_NETLIST ?= $(call latest_netlist,vperm)
 

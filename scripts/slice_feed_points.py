@@ -4,10 +4,10 @@ M7 straps cross the slice's M6 straps. Reads the M6 straps from a slice DEF."""
 import re
 import sys
 
-STRAP_PITCH = 20.544
-VDD_OFFSET = 7.200
+STRAP_PITCH = 6.848
+VDD_OFFSET = 0.352
 VSS_SHIFT = 1.28
-STRAPS_PER_SLICE = 5
+STRAPS_PER_SLICE = 15
 
 
 def m6_strap_heights(def_path):

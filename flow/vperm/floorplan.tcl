@@ -34,10 +34,10 @@ set edge_strip 19.0
 set channel 5.0
 set row_channel 5.0
 
-# The column pitch is a whole number of 0.96 um, so that five M7 strap
+# The column pitch is a whole number of 0.96 um, so that fifteen M7 strap
 # pitches of whole 64 nm tracks fit each column and every slice stands on
 # the same M5 track offset.
-set straps_per_column 5
+set straps_per_column 15
 set column_grid 0.96
 set column_pitch [snap [expr {$slice_width + $channel}] $column_grid]
 set strap_pitch [expr {$column_pitch / $straps_per_column}]

@@ -5,13 +5,17 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 pairs, VSS 1.28 um east of VDD, five to a column. The pairs stand
-# centred on each slice, with every strap on an M7 track.
+# M7 pairs, VSS 1.28 um east of VDD, fifteen to a column. The pairs stand
+# centred on each slice, with every strap on an M7 track. The slices' IR
+# drop sets the pitch: it grows with the square of the distance along M6
+# between two taps. The width halves the drop along M7 between the chip
+# grid's landings, and leaves M7 two thirds free for the few signals on it.
 set strap_width 1.024
 set strap_spacing 0.256
 set m7_offset 0.016
 set m7_pitch 0.064
-set first_vdd [expr {$west_x + $slice_width / 2 - 2 * $strap_pitch - ($strap_width + $strap_spacing) / 2}]
+set first_vdd [expr {$west_x + $slice_width / 2 - ($straps_per_column - 1) / 2.0 * $strap_pitch \
+  - ($strap_width + $strap_spacing) / 2}]
 set first_vdd [expr {$m7_offset + [snap [expr {$first_vdd - $m7_offset}] $m7_pitch]}]
 set strap_offset [expr {fmod($first_vdd, $strap_pitch)}]
 puts [format "M7 straps: VDD at x = %.3f + %.3f k um" $strap_offset $strap_pitch]
@@ -60,12 +64,13 @@ foreach blockage $row_blockages {
 
 # M6 straps beside the slices. In the strips and channels at the heights of
 # the slice rows, the only M6 heights that no source pin takes are those of
-# the slices' own M6 straps. We continue every fourth of those out to the
-# die edges and across the channels, and join them to the crossing M5 and
-# M7 straps with copies of pdngen's vias. pdngen lays no strap there, since
-# its M6 pitch does not meet the slices' offsets in both rows. Straps at all
-# of those heights, or one beside the row channel, overflowed the global
-# routes where the west strip's nets turn into that channel.
+# the slices' own M6 straps. We continue all of them across the channels
+# between columns, whose clock buffers dropped most, and every fourth out to
+# the die edges, and join them to the crossing M5 and M7 straps with copies
+# of pdngen's vias. pdngen lays no strap there, since its M6 pitch does not
+# meet the slices' offsets in both rows. Straps at all of those heights in
+# the strips, or one beside the row channel, overflowed the global routes
+# where the west strip's nets turn into that channel.
 proc strap_via {block bottom top} {
   set count [dict create]
   foreach net_name {VDD VSS} {
@@ -127,15 +132,14 @@ foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create $net ROUTED]
   set index 0
   foreach height [lsort -integer -index 0 [dict keys $heights]] {
-    if {[incr index] % $strap_stride != 2} {
-      continue
-    }
+    set strip_height [expr {[incr index] % $strap_stride == 2}]
     set columns [dict get $heights $height]
     lassign $height low high
     set left 0
     foreach column [lsort -integer -index 0 [concat $columns [list [list $die_right $die_right]]]] {
       lassign $column column_left column_right
-      if {$column_left > $left} {
+      set in_strip [expr {$left == 0 || $column_left == $die_right}]
+      if {$column_left > $left && ($strip_height || !$in_strip)} {
         odb::dbSBox_create $swire $m6 $left $low $column_left $high STRIPE
         incr strap_count
         foreach crossing $crossings {

@@ -18,39 +18,10 @@ set slice_lib $slice_views/${slice_master}_slow.lib
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The slice's wires stop 23 nm past its north and south edges, and its
-# abstract blocks M1 to M6 that far out, over the outer ends of its M5 pins.
-# No wire could reach those pins then, so the layout reads a copy whose
-# obstructions on M3 to M6 end at the edges.
 proc read_slice_layout {} {
-  global slice_lef build_dir
+  global slice_lef
   read_layouts {}
-  set file [open $slice_lef]
-  set text [read $file]
-  close $file
-  regexp {SIZE\s+\S+\s+BY\s+(\S+)} $text -> height
-  set lines {}
-  set in_obstruction 0
-  set layer ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set layer $name
-    } elseif {$in_obstruction && $layer in {M3 M4 M5 M6} &&
-              [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
-      set line "$head$x1 [expr {max($y1, 0)}] $x2 [expr {min($y2, $height)}] ;"
-    }
-    lappend lines $line
-  }
-  file mkdir $build_dir/slice_view
-  set copy $build_dir/slice_view/[file tail $slice_lef]
-  set file [open $copy w]
-  puts -nonewline $file [join $lines \n]
-  close $file
-  read_lef $copy
+  read_lef $slice_lef
 }
 
 # Repair behind the tree sees the slow corner with the slices' slow view and
