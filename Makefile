@@ -11,7 +11,7 @@ include flow/top.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci doc-picture model signoff signoff-slice signoff-top bench-slice bench-top early-slice early-top names
+.PHONY: all ci doc-picture model signoff signoff-slice signoff-top bench-slice bench-top early-slice early-top names handoff
 
 all: slice-place synth-top
 
@@ -55,3 +55,21 @@ doc-picture: $(SLICE_BUILD)/final/vperm_slice.def
 	MACROS=fakeregfile_64x64 DEF=$(SLICE_BUILD)/final/vperm_slice.def IMAGE_RESOLUTION=0.25 \
 	IMAGE=$(abspath doc/images/vperm_slice.png) QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/lib/picture.tcl > $(SLICE_BUILD)/final/picture.log 2>&1
+
+# Hand-off views of the base for chip integration, gathered from the top's
+# ECO database and views and the slice's final layout and views.
+HANDOFF_DIR := $(BUILD_DIR)/handoff/base
+TOP_VIEWS_DIR ?= $(BUILD_DIR)/vperm/views
+
+handoff: top-eco top-views slice-views slice-final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/vperm/final/final.gds $(HANDOFF_DIR)/vperm.gds
+	cp $(TOP_VIEWS_DIR)/vperm.lef $(TOP_VIEWS_DIR)/vperm.sdc $(HANDOFF_DIR)/
+	cp $(TOP_VIEWS_DIR)/vperm_slow.lib $(HANDOFF_DIR)/vperm_ss.lib
+	cp $(TOP_VIEWS_DIR)/vperm_typical.lib $(HANDOFF_DIR)/vperm_tt.lib
+	cp $(TOP_VIEWS_DIR)/vperm_fast.lib $(HANDOFF_DIR)/vperm_ff.lib
+	cp $(TOP_VIEWS_DIR)/vperm_slow.spef $(HANDOFF_DIR)/vperm.spef
+	cp $(SLICE_VIEWS_DIR)/vperm_slice_slow.spef $(HANDOFF_DIR)/vperm_slice.spef
+	cat $(TOP_VIEWS_DIR)/vperm.v $(SLICE_BUILD)/final/vperm_slice.v > $(HANDOFF_DIR)/vperm.v
+	ls -l $(HANDOFF_DIR)

@@ -1,8 +1,7 @@
 Integration of vperm
 ====================
 
-``vperm`` is a hard block of 435.024 x 209.520 um
-(runs/top_place_first.rst), routed on M1 to M7, with eight ``vperm_slice``
+``vperm`` is a hard block of 439.074 x 209.520 um, routed on M1 to M7, with eight ``vperm_slice``
 instances and 128 ``fakeregfile_64x64`` macros inside. It is delivered in two
 revisions with the same outline, pins, macro placement and power grid. The
 chip places one beside each core's vector register file, with the read ports
@@ -72,10 +71,11 @@ Power
 -----
 
 The supply pins are the block's M7 straps, ``VDD`` and ``VSS``, which run
-north to south over the whole block. They come in pairs at a 20.544 um
-pitch, each strap 1.024 um wide, with the ``VDD`` strap at x = 2.640 +
-20.544k um from the block's west edge and the ``VSS`` strap 1.28 um east of
-it (runs/top_place_first.rst). The chip's grid must land on every strap,
+north to south over the whole block. They come in pairs at a 6.848 um
+pitch, each strap 0.544 um wide, with the ``VDD`` strap at x = 6.864 +
+6.848k um from the block's west edge and the ``VSS`` strap 0.832 um east of
+it, and one more pair in each channel between slice columns
+(runs/top_route_third.rst). The chip's grid must land on every strap,
 with its M8 straps no more than 36 um apart. The block's own IR check is fed
 at such landings. Within the block, static drop is held to 3% (1.0% in the
 slices and 2.0% at the top) at 1.5 mW a macro. The drop in the chip's grid
@@ -85,9 +85,12 @@ above M7 is the chip's own. We estimate the block at about 260 mW, of which
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions. The views of the base go to
-``build/handoff/base/`` and those of the final drop to
-``build/handoff/final/``.
+``make handoff`` builds the base's views into ``build/handoff/base/``. Each
+corner's timing view is written in a session with only that corner's
+libraries and the slices' view of the same corner, and without the drivers
+that the block's own constraints put on its inputs, which a timing model
+would count into every arc. The final drop's views will go to
+``build/handoff/final/`` once the drop is built.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +105,10 @@ Hand-off views
      - ``vperm_ss.lib``, ``vperm_tt.lib``, ``vperm_ff.lib``
    * - Netlist, slices included
      - ``vperm.v``
-   * - Parasitics
-     - ``vperm.spef``
-   * - Constraints, functional and shift modes
+   * - Parasitics of the top and of one slice (one set of extraction
+       rules serves every corner)
+     - ``vperm.spef``, ``vperm_slice.spef``
+   * - Constraints, functional mode, as the layout tool writes them
      - ``vperm.sdc``
 
 The macro has a typical timing view only, so every path through a macro in
