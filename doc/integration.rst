@@ -72,15 +72,16 @@ Power
 
 The supply pins are the block's M7 straps, ``VDD`` and ``VSS``, which run
 north to south over the whole block. They come in pairs at a 6.848 um
-pitch, each strap 0.544 um wide, with the ``VDD`` strap at x = 6.864 +
-6.848k um from the block's west edge and the ``VSS`` strap 0.832 um east of
+pitch, each strap 1.024 um wide, with the ``VDD`` strap at x = 6.672 +
+6.848k um from the block's west edge and the ``VSS`` strap 1.28 um east of
 it, and one more pair in each channel between slice columns
 (runs/top_route_third.rst). The chip's grid must land on every strap,
-with its M8 straps no more than 36 um apart. The block's own IR check is fed
+with its M8 straps no more than 18 um apart. The block's own IR check is fed
 at such landings. Within the block, static drop is held to 3% (1.0% in the
 slices and 2.0% at the top) at 1.5 mW a macro. The drop in the chip's grid
-above M7 is the chip's own. We estimate the block at about 260 mW, of which
-192 mW is the macros.
+above M7 is the chip's own. Sign-off puts the block at about 890 mW on the
+workload, of which 830 mW is the register file macros, each counted at its
+Liberty power plus 1.5 mW (runs/top_route_third.rst).
 
 Hand-off views
 --------------

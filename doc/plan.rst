@@ -413,10 +413,11 @@ location after the first global placement. Each slice has eight chains. At
 the top, ``scan_in[i]`` (``i`` = 0 to 7) enters chain ``i`` of ``u_slice_0``,
 each slice's ``scan_out[i]`` feeds the next slice's ``scan_in[i]``, and
 ``u_slice_7`` drives ``scan_out[i]``. The layout flow stitches the top's own
-``clk`` flops into the same eight chains. Chain 8 holds the ``cfg_clk`` flops
+``clk`` flops into the same eight chains, between ``u_slice_7`` and the
+ports, so that every slice pin stays on the net that the RTL gives it. Chain 8 holds the ``cfg_clk`` flops
 alone, and ``scan_out[8]`` is tied low in the RTL. A slice chain holds 399
 or 400 flops (runs/slice_place_iq24.rst). A top chain holds 435 or 436 of the
-top's flops ahead of the slices, 3,627 to 3,636 in all, and chain 8 holds 44
+top's flops behind the slices, 3,627 to 3,636 in all, and chain 8 holds 44
 (runs/top_place_first.rst, runs/own_checks.rst), so a load takes 37 us at
 100 MHz. The hop from ``u_slice_3`` to ``u_slice_4`` crosses between the
 rows.
@@ -712,21 +713,27 @@ macro grid (runs/slice_signoff_first.rst). Fed along the whole of each M6
 strap, with M5 every 2.7 um, it dropped 0.63%, so the grid under M6 alone
 stays within the share, and at 6.848 um the span along M6 between taps is
 a ninth of what it was (estimate 0.9%). The pitch is 6.848 um. Each pair
-is a VDD and a VSS strap 0.544 um wide, VSS 0.832 um (13 tracks) east of
-VDD. The VDD straps lie at 0.544 + 6.848k um from each column's west edge,
-which is die x = 6.864 + 6.848k um, and the pairs stand centred on the
-slice, so that the M6 ends beyond the outer taps are at most 1.4 um long.
-The straps take about 16% of M7. The slice measured 0.62% with this grid
-(runs/slice_route_second.rst).
+is a VDD and a VSS strap 1.024 um wide, VSS 1.28 um (20 tracks) east of
+VDD. The VDD straps lie at 0.352 + 6.848k um from each column's west edge,
+which is die x = 6.672 + 6.848k um, and the pairs stand centred on the
+slice, so that the M6 ends beyond the outer taps are under 1 um long. One
+more pair stands in each channel between columns. The straps take about a
+third of M7, where the top's signals use 4%. The slice measured 0.62% with
+this grid (runs/slice_route_second.rst, runs/slice_signoff_second.rst).
 
 The slice's IR check is fed at these crossings (``scripts/slice_feed_points.py``
 writes them into the slice's sign-off configuration), not along the whole
 of each M6 strap, so it sees the drop along M6 between taps. The top's
 floorplan check compares the taps over every slice with those feed points.
 The top's check draws each slice's power at its pins and is fed where the
-chip grid's M8 straps land on the top's M7 straps, every 36 um from 18 um
-above the south edge (``scripts/top_feed_points.py``). That landing pitch is
-what the chip grid must meet (doc/integration.rst).
+chip grid's M8 straps land on the top's M7 straps (``scripts/top_feed_points.py``).
+The slices draw about 110 mW each, 3.4 times the plan's first estimate,
+because the check counts each macro at its Liberty power plus the 1.5 mW.
+Between landings 36 um apart the top dropped 2.17%; at 18 um, from 9 um
+above the south edge, it drops 1.50%, which with the slice's 0.62% makes
+2.12% of the 3% (runs/top_route_third.rst). The worst points are clock
+buffers in the channels between columns. The landing pitch of 18 um is what
+the chip grid must meet (doc/integration.rst).
 
 Vt mix
 ~~~~~~

@@ -396,8 +396,8 @@ def check(args, checks):
                 slices_seen.append(int(inst.split("_")[-1]))
                 net = inst_nets.get((inst, f"scan_out[{chain}]"))
             else:
-                if slices_seen:
-                    problems.append(f"chain {chain} has top flop {inst} behind a slice")
+                if chain < CHAIN_COUNT and len(slices_seen) < SLICE_COUNT:
+                    problems.append(f"chain {chain} has top flop {inst} ahead of slice {len(slices_seen)}")
                 on_chain[inst] = chain
                 length += 1
                 net = inst_nets.get((inst, "QN"))
@@ -406,7 +406,7 @@ def check(args, checks):
             problems.append(f"chain {chain} ends at {end} through slices {slices_seen}")
         lengths.append(length)
     checks.judge("scan.chains", not problems and all(lengths),
-                 f"scan_in to scan_out, top flops {lengths}, chains 0 to {CHAIN_COUNT - 1} through u_slice_0 to u_slice_7 {problems[:2]}")
+                 f"scan_in to scan_out, top flops {lengths}, chains 0 to {CHAIN_COUNT - 1} through u_slice_0 to u_slice_7, then the top's flops {problems[:2]}")
     top_lengths = lengths[:CHAIN_COUNT]
     checks.judge("scan.balance", max(top_lengths) - min(top_lengths) <= 1, f"top flops on chains 0 to {CHAIN_COUNT - 1} within one: {min(top_lengths)} to {max(top_lengths)}")
     checks.judge("scan.coverage", set(on_chain) == scan_flops, f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")

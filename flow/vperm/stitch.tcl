@@ -1,8 +1,9 @@
 # Scan chains of the top, stitched by location after the first global
-# placement. The clk flops go on chains 0 to 7 between scan_in and the first
-# slice's scan_in, so that the slices' chains follow them as the RTL joins
-# them. The cfg_clk flops form chain 8 to scan_out[8]. SDFH has only QN, so
-# every stage inverts the shifted data.
+# placement. The clk flops go on chains 0 to 7 between the last slice's
+# scan_out and the port, so that every slice pin stays on the net that the
+# RTL gives it, as the equivalence checks compare them. The cfg_clk flops
+# form chain 8 to scan_out[8]. SDFH has only QN, so every stage inverts the
+# shifted data.
 
 source [file join $flow_dir scan nets.tcl]
 
@@ -34,8 +35,7 @@ proc clock_port {net} {
   return ""
 }
 
-# Flops in a serpentine over horizontal stripes, from south to north, so
-# that the chains of clk flops end nearest the north row.
+# Flops in a serpentine over horizontal stripes, from south to north.
 proc serpentine {flops stripe_count} {
   set core [[ord::get_db_block] getCoreArea]
   set stripe_height [expr {([$core yMax] - [$core yMin]) / $stripe_count}]
@@ -84,10 +84,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains 0 to 7, into the first slice
-set first_slice [$block findInst u_slice_0]
-if {$first_slice eq "NULL"} {
-  error "no u_slice_0"
+# chains 0 to 7, behind the last slice
+set last_slice [$block findInst u_slice_7]
+if {$last_slice eq "NULL"} {
+  error "no u_slice_7"
 }
 set order [serpentine $clk_flops $scan_stripe_count]
 set total [llength $order]
@@ -95,14 +95,18 @@ set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $total / $scan_chain_count}]
   set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-  set slice_input [$first_slice findITerm "scan_in\[$chain\]"]
-  set port [port_net $block "scan_in\[$chain\]"]
-  if {[$slice_input getNet] ne $port} {
-    error "u_slice_0 scan_in\[$chain\] is not on its port"
+  set slice_output [$last_slice findITerm "scan_out\[$chain\]"]
+  set port [port_net $block "scan_out\[$chain\]"]
+  if {[$slice_output getNet] ne $port} {
+    error "u_slice_7 scan_out\[$chain\] is not on its port"
   }
-  set output [chain_flops $block [lrange $order $first $last] $port]
-  $slice_input disconnect
-  $slice_input connect $output
+  $slice_output disconnect
+  set start [odb::dbNet_create $block u_slice_7_scan_out_$chain]
+  $slice_output connect $start
+  set output [chain_flops $block [lrange $order $first $last] $start]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_${chain}_scan_buffer]
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $port
   lappend lengths [expr {$last - $first + 1}]
 }
 
