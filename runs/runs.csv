@@ -26,3 +26,4 @@ slice_route_second,groute,0.126,0.000,0.011,0,,
 slice_route_second,route,0.144,0.000,0.011,,0,
 slice_route_second,final,0.144,0.000,0.011,,0,3063
 slice_route_second,signoff,0.178,0.000,0.010,,0,3063
+slice_signoff_second,signoff,0.178,0.000,0.010,,0,3063
