@@ -8,10 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 pairs, VSS 1.28 um east of VDD, fifteen to a column. The pairs stand
 # centred on each slice, with every strap on an M7 track. The slices' IR
 # drop sets the pitch: it grows with the square of the distance along M6
-# between two taps. The width halves the drop along M7 between the chip
-# grid's landings, and leaves M7 two thirds free for the few signals on it.
-set strap_width 1.024
-set strap_spacing 0.256
+# between two taps. The kit allows M7 at most 0.64 um wide (M7.W.2).
+set strap_width 0.576
+set strap_spacing 0.704
 set m7_offset 0.016
 set m7_pitch 0.064
 set first_vdd [expr {$west_x + $slice_width / 2 - ($straps_per_column - 1) / 2.0 * $strap_pitch \

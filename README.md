@@ -12,74 +12,93 @@ merge and the register port.
 
 ![The routed slice](doc/images/vperm_slice.png)
 
-The routed slice, 97.848 x 83.160 um: two rows of eight macros along the
-north and south edges in facing pairs, the queue, pick and crossbar in the
-band between them (`make doc-picture`).
+The routed slice, 97.848 x 83.160 um, cells and macros without their wires:
+two rows of eight register file macros along the north and south edges in
+facing pairs with their pin channels, and the queue, pick and crossbar in
+the band between them (`make doc-picture`).
 
 **The design is not signed off.** The slice's whole sign-off run ends
-SIGNOFF OPEN (IR drop and the run record); the top has been routed to GDS,
-repaired by a scripted ECO and judged on timing and layout only, where slew
-on the slices' source nets and router markers at the slices' abstract edge
-remain. What is open is listed below and in
-[signoff/pending](signoff/pending).
+SIGNOFF PASS. The top's whole run ends SIGNOFF FAIL on one check: drc finds
+its 1.024 um M7 supply straps wider than the kit's 0.64 um limit (rule
+M7.W.2, 130 markers); every other check, levels included, passes. The flow
+now draws 0.576 um straps, and that layout still misses setup and slew on a
+few nets (below) and has had no whole run. What is open is
+listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The RTL and constraints are those of commit `df896d3` and unchanged since.
-The slice's layout figures come from commit `fd336c4` (run
-`slice_route_first`, judged by the whole sign-off run in
-[runs/slice_signoff_first.rst](runs/slice_signoff_first.rst)); the top's from
-commit `081a76a` (run `top_route_second` with its ECO, judged with
-`--only timing,layout`, [runs/top_route_second.rst](runs/top_route_second.rst));
-bench figures from
-the sign-off bench runs of commit `5fbd8f5` and later.
+The RTL is that of commit `b504913` (the frozen RTL with the slice's
+`slice_id` pins, review R15); the testbench, constraints and layout scripts
+are those of commit `0fef2df`. Slice figures come from its second layout
+and whole sign-off run ([runs/slice_route_second.rst](runs/slice_route_second.rst),
+[runs/slice_signoff_second.rst](runs/slice_signoff_second.rst)), top figures
+from its layout with 1.024 um M7 straps, the ECO and its second whole sign-off run
+([runs/top_route_third.rst](runs/top_route_third.rst),
+[runs/top_signoff_first.rst](runs/top_signoff_first.rst)), and the project's
+own checks from [runs/own_checks.rst](runs/own_checks.rst). Sign-off's
+recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | Latency, index beat to result, conflict-free: at most 9 cycles | 8 | bench, `+test=workload` |
 | Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | bench, `+test=workload` |
 | Load of a 64-beat group: at most 64 cycles | 64 | bench, `+test=workload` |
-| Slice about 22,000 cells, `IQ_DEPTH` 8 to 24 | 15,211 synthesized at `IQ_DEPTH` 24 (missed at every depth); 21,775 placed | runs/synthesis.rst, slice sign-off |
-| Top about 14,000 cells | 12,635 synthesized; 23,783 placed without taps | runs/synthesis.rst, top sign-off |
-| About 190,000 placed cells | 197,983 (8 x 21,775 + 23,783), hold, repair and port buffers included | as above |
-| Placed setup of the trial netlist, WNS no worse than -0.055 ns | slice +0.044 ns, top -0.027 ns | runs/slice_place_iq24.rst, runs/top_place_first.rst |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.120 ns; top +0.020 ns; flat +0.034 ns | sign-off; runs/own_checks.rst |
-| Hold at SS and FF, 8 ps | slice +0.010 ns; top +0.014 ns; flat +0.004 ns at FF | sign-off; runs/own_checks.rst |
-| Slice utilization 51% (base) | 50.8% synthesized, 69.0% routed | `make targets` |
-| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | `make targets` |
-| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | `make targets` |
+| Slice about 22,000 cells, `IQ_DEPTH` 8 to 24 | 15,190 synthesized at `IQ_DEPTH` 24 (missed at every depth); 22,480 placed | runs/synthesis.rst, slice sign-off |
+| Top about 14,000 cells | 12,631 synthesized; 25,718 placed | runs/synthesis.rst, top sign-off |
+| About 190,000 placed cells | 205,558 (8 x 22,480 + 25,718), hold, repair and port buffers included | sign-off of both levels |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.178 ns; top +0.023 ns; flat +48 ps | sign-off; runs/own_checks.rst |
+| Hold at SS and FF, 8 ps | slice +0.010 ns; top +0.016 ns at FF; flat +3.5 ps at FF | sign-off; runs/own_checks.rst |
+| Slice decoded-request register to bank address registers in one cycle | 112 of 112 bank address registers fed by logic alone | `make targets` |
+| Slice utilization 51% (base) | 50.8% synthesized, 69.7% routed | `make targets` |
+| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | `make targets`, sign-off routing |
+| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | `make targets`, sign-off routing |
 | Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | `make targets` |
-| SLVT at most 28% of cells per level | slice 1.4%, top 12.3% | `make targets` |
-| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 2.20%, top 1.34%, 3.55% together | sign-off, `make targets` |
-| Clock skew and insertion | slice 27 ps, 181 ps; top 30 ps, 350 ps | `make targets` |
+| SLVT at most 28% of cells per level | slice 8.3%, top 12.1% | `make targets` |
+| Static IR drop within 3% (1.0% slice, 2.0% top), 1.5 mW a macro | slice 0.62%, top 1.45% with the chip grid's landings every 18 um, 2.07% together | sign-off, `make targets` |
+| Clock skew and insertion | slice 24.7 ps, 182 ps; top 41.0 ps, 352 ps | `make targets` |
+| Scan shift through every chain | 8 slice chains, 9 top chains through all slices, no bit wrong | `make scan-shift` |
 
 ## Status
 
-Closed: the specification, protocol models, RTL and testbench (twelve runs,
-100% line and branch coverage at both levels, mutants above both bars), the
-constraints by mode, synthesis and equivalence, the four-state reset check,
-the slice's layout through GDS with every sign-off check passing but IR
-drop and the run record, the top's layout through routing and GDS, flat
-timing of both levels in both modes, the scan shift through every chain (on
-the slice's final netlist and the top's placed one), and CI.
+Closed:
+
+* The specification, the protocol models, the RTL and the testbench
+  (twelve runs and two random runs, 100% of lines and branches at both
+  levels, mutants above both bars), constraints by mode, synthesis and
+  equivalence, the four-state reset check, and CI.
+* The slice through GDS and its hand-off views, with a whole sign-off run
+  that passes and is recorded in runs/signoff.csv.
+* The top through GDS with its ECO, and a whole sign-off run, recorded,
+  that passes everything but drc.
+* Flat timing of both levels in both modes (setup +48 ps, hold +3.5 ps at
+  FF), the scan shift through every chain of both levels, and every target
+  that the command does not measure (`make targets`, 16 of 16).
+* The second review of the plan (doc/design_review.rst, R15 to R18): the
+  slice's `slice_id` pins for the final drop's generated indices, each
+  reset alone after an odd number of register transfers, the release after
+  a set's last replay, and the M7 pitch that divides the column pitch.
+* Hand-off views of the base (`make handoff`).
 
 Open:
 
-* IR drop of the slice (2.20% against its 1.0% share; 3.55% with the top's
-  1.34%). It needs denser M5 straps in the slice and M7 taps about 8 um
-  apart. The check counts each macro at its Liberty clock power at 900 MHz
-  plus the specification's 1.5 mW, about 6.5 mW a macro.
-* At the top, slew on the source nets between slices (the slices' `src_out`
-  drivers), router markers where the top's wires meet the slices' abstract,
-  whose edge rails reach 23 nm past the outline, and a whole sign-off run of
-  the top (its function, logic and deck checks have not been run there).
-* The slice cell estimate: 15,211 synthesized cells at the largest accepted
+* The top's M7 straps: the recorded run failed drc on their width. The flow
+  now draws 0.576 um straps. On that layout sign-off's timing group finds
+  setup -0.049 ns at 5 endpoints and 17 pins over the slew limit, all on
+  nets that detour where global routing runs one track over at column 0's
+  west edge; it has had no whole run (runs/top_signoff_first.rst).
+* The slice cell estimate: 15,190 synthesized cells at the largest accepted
   queue depth, against about 22,000.
-* The final RTL drop is not built yet.
+* The IR check counts each register file macro at its Liberty power at
+  900 MHz plus the specification's 1.5 mW, about 6.5 mW a macro, where the
+  specification gives 1.5 mW. The drops above are on that basis.
+* The final RTL drop is not built yet; its test plan is in
+  doc/verification.rst.
 
-RTL freeze: the RTL is frozen at commit `df896d3`. The slice outline is
+RTL freeze: the RTL was frozen at commit `df896d3`, and commit `b504913`
+added the slice's `slice_id[2:0]` pins after the second review of the plan
+(R15), since the final drop cannot add a pin. The slice outline is
 97.848 x 83.160 um (8,137 um2) and the top's 439.074 x 209.520 um
-(91,995 um2), with 15,211 synthesized cells a slice and 12,635 at the top.
+(91,995 um2), with 15,190 synthesized cells a slice and 12,631 at the top.
 An RTL change from here on needs a reason from a report, a review or a
 failing test.
 
@@ -92,11 +111,15 @@ levels, the slice's flow from synthesis through global placement with its
 floorplan check, the equivalence of the synthesized and placed netlists
 with the RTL, and the early sign-off of both levels.
 
-Other targets: `make slice-final slice-views` and `make top-final` build
-each level to its GDS, `make signoff` runs the whole sign-off of both
-levels, `make scan-shift`, `make flat-timing` and `make targets` run the
-project's own checks, and `make model` runs the protocol models (outside
-CI; it needs the Murphi model checker from the Debian package `rumur`).
+Other targets: `make slice-final slice-views` and `make top-final top-eco`
+build each level to its GDS, `make handoff` gathers the hand-off views of
+the base (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in
+`build/handoff/base/`, `make signoff` rebuilds both levels and runs the
+whole sign-off of both and the project's own checks, `make scan-shift`,
+`make flat-timing` and `make targets` run those checks alone, and
+`make model` runs the protocol models (outside CI; it needs the Murphi model
+checker from the Debian package `rumur`). A stage reruns when the content
+of its scripts, constraints or RTL changes, not their dates.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD, Verilator, KLayout, Python 3, the ASAP7 platform of
