@@ -72,7 +72,7 @@ Power
 
 The supply pins are the block's M7 straps, ``VDD`` and ``VSS``, which run
 north to south over the whole block. They come in pairs at a 6.848 um
-pitch, each strap 1.024 um wide, with the ``VDD`` strap at x = 6.672 +
+pitch, each strap 0.576 um wide, with the ``VDD`` strap at x = 6.672 +
 6.848k um from the block's west edge and the ``VSS`` strap 1.28 um east of
 it, and one more pair in each channel between slice columns
 (runs/top_route_third.rst). The chip's grid must land on every strap,

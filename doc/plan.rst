@@ -713,12 +713,12 @@ macro grid (runs/slice_signoff_first.rst). Fed along the whole of each M6
 strap, with M5 every 2.7 um, it dropped 0.63%, so the grid under M6 alone
 stays within the share, and at 6.848 um the span along M6 between taps is
 a ninth of what it was (estimate 0.9%). The pitch is 6.848 um. Each pair
-is a VDD and a VSS strap 1.024 um wide, VSS 1.28 um (20 tracks) east of
-VDD. The VDD straps lie at 0.352 + 6.848k um from each column's west edge,
+is a VDD and a VSS strap 0.576 um wide, VSS 1.28 um (20 tracks) east of
+VDD; the kit allows M7 at most 0.64 um wide. The VDD straps lie at 0.352 + 6.848k um from each column's west edge,
 which is die x = 6.672 + 6.848k um, and the pairs stand centred on the
 slice, so that the M6 ends beyond the outer taps are under 1 um long. One
 more pair stands in each channel between columns. The straps take about a
-third of M7, where the top's signals use 4%. The slice measured 0.62% with
+sixth of M7, where the top's signals use 4%. The slice measured 0.62% with
 this grid (runs/slice_route_second.rst, runs/slice_signoff_second.rst).
 
 The slice's IR check is fed at these crossings (``scripts/slice_feed_points.py``
@@ -729,9 +729,11 @@ The top's check draws each slice's power at its pins and is fed where the
 chip grid's M8 straps land on the top's M7 straps (``scripts/top_feed_points.py``).
 The slices draw about 110 mW each, 3.4 times the plan's first estimate,
 because the check counts each macro at its Liberty power plus the 1.5 mW.
-Between landings 36 um apart the top dropped 2.17%; at 18 um, from 9 um
-above the south edge, it drops 1.50%, which with the slice's 0.62% makes
-2.12% of the 3% (runs/top_route_third.rst). The worst points are clock
+With 1.024 um straps the top dropped 2.17% between landings 36 um apart;
+at 18 um, from 9 um above the south edge, 1.45% in its whole sign-off run,
+which with the slice's 0.62% makes 2.07% of the 3% (runs/top_route_third.rst,
+runs/top_signoff_first.rst). The straps are now 0.576 um wide, within the
+kit's width limit, and that layout's drop has not been measured. The worst points are clock
 buffers in the channels between columns. The landing pitch of 18 um is what
 the chip grid must meet (doc/integration.rst).
 

@@ -199,8 +199,78 @@ report with a latency of 10 cycles failed the latency target.
 Open items
 ----------
 
-* The flat timing and the clock, IR drop and workload targets wait for the
-  sign-off runs of both levels, and the SLVT share of the top for its final
-  netlist.
+* The flat timing and the clock, IR drop and workload targets waited for
+  the sign-off runs of both levels; they ran on the final layouts above.
 * The top's slice clock pins of one row are to be within 20 ps. No check
   measures that yet.
+
+Runs on the final layouts
+-------------------------
+
+The checks ran again on the layouts that the whole sign-off runs judged:
+the slice of runs/slice_route_second.rst and the top of
+runs/top_route_third.rst after its ECO, with the top's flops stitched
+behind ``u_slice_7``.
+
+Scan shift (``make scan-shift``, slice final netlist, top ECO netlist):
+every chain passed with no bit wrong. The slice's chains hold 399 flops
+(chain 7: 400, 533 bits a chain); the top's chains 0 to 7 hold 3,627 to 3,636
+flops through all eight slices (3,768 to 3,777 bits a chain), and chain 8
+holds the 44 ``cfg_clk`` flops (7,360 bits). Before this run the floorplan
+check's rule for the new order (no top flop ahead of a slice on chains 0 to
+7) was seen to fail on the previous layout, whose top flops came first.
+
+Flat timing (``make flat-timing``, from ``build/signoff/vperm`` and
+``build/signoff/vperm_slice``, the second whole runs of each level): every loaded net annotated, 63 drivers
+without a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - func, flat
+     - 47.9
+     - 18.1
+     - 3.5
+   * - func, top alone
+     - 23.4
+     - 42.8
+     - 15.9
+   * - func, slice alone
+     - 177.8
+     - 36.3
+     - 10.4
+   * - shift, flat
+     - 326.2
+     - 18.1
+     - 3.5
+
+Flat timing agrees in kind with both levels: everything passes. Hold at FF
+is about 12 ps tighter flat than the top's own run shows, at the top's west
+port registers, for the reason given above (the mean clock arrival that
+the port budgets count from takes in the slices' registers). The margin is
+3.5 ps.
+
+Targets (``scripts/check_targets.py`` with ``--top-build`` at the judged
+layout and both whole runs' reports): 16 of 16 passed.
+
+======================================  ==========================================
+target                                  figure
+======================================  ==========================================
+slice utilization, synthesized          2,231 um² in 4,392 um², 0.508
+slice utilization, routed               3,063 um², 0.697
+slice near square                       97.848 x 83.160 um, 1.18
+top about 2:1                           439.074 x 209.520 um, 2.10
+channels                                4.872 um between columns, 4.960 between rows
+SLVT share                              slice 8.3% (1,868 of 22,480), top 12.1% (3,123 of 25,709)
+pick in one cycle                       112 of 112 bank address registers
+clock skew and insertion                slice 24.7 and 181.8 ps, top 41.0 and 352.2 ps
+IR drop                                 slice 0.62%, top 1.45%, 2.07% together
+workload                                8 cycles, 512 bits a cycle, 64 cycles a load
+======================================  ==========================================
+
+The top's current flow draws 0.576 um M7 straps (runs/top_signoff_first.rst);
+these checks have not run on that layout.
