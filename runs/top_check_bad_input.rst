@@ -23,3 +23,31 @@ Pointed at a build folder without a placed DEF, it failed on the missing file
 On an earlier placement, before repair was kept off the nets between the
 slices, it failed ``source.pass_through`` on the 818 source nets that repair
 had buffered.
+
+Two rules came with the third layout of the top
+(runs/top_route_third.rst, runs/top_signoff_first.rst), and each was seen to
+fail before it passed.
+
+* ``straps.slice_taps`` compares the M7 taps over every slice with the feed
+  points of the slice's IR check. With the slice's configuration of commit
+  ``b546ef8`` (taps at 7.2 + 20.544k um) against the layout with 6.848 um
+  pairs (``--slice-config`` pointed at a copy):
+
+  .. code-block:: text
+
+     FAIL straps.slice_taps.VDD: VDD taps over each slice against the slice's IR feed points (7.2, 27.744, 48.288, 68.832, 89.376)
+     FAIL straps.slice_taps.VSS: VSS taps over each slice against the slice's IR feed points (8.48, 29.024, 49.568, 70.112, 90.656)
+     29 passed, 2 failed
+
+* ``scan.chains`` now wants the top's flops behind ``u_slice_7`` on chains 0
+  to 7. On the previous layout, whose top flops stood ahead of
+  ``u_slice_0``:
+
+  .. code-block:: text
+
+     FAIL scan.chains: scan_in to scan_out, top flops [435, 435, 435, 436, 435, 435, 435, 436, 44], chains 0 to 7 through u_slice_0 to u_slice_7, then the top's flops ['chain 0 has top flop u_source_input.port_data[5]$_DFFE_PP_ ahead of slice 0', ...]
+     30 passed, 1 failed
+
+The first layout with 0.544 um straps and VSS 0.8 um east of VDD also
+failed ``straps.pairs`` and ``straps.tracks`` (VSS 12.5 tracks off), which
+the next layout mended.
