@@ -71,3 +71,9 @@ min = 512
 [[goal]]
 figure = "bench_load_cycles"
 max = 64
+
+# frozen outline, 439.074 x 209.520 um, about 2:1, channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 91900
+max = 92000
