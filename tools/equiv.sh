@@ -5,7 +5,8 @@
 # EQUIV_OUT the folder of the check (equiv). For a scan-stitched netlist,
 # EQUIV_CONSTANTS holds inputs at a value (scan_en=0), EQUIV_REMOVE_PORTS
 # takes outputs off both sides (scan_out), and EQUIV_IGNORED_CELLS names
-# cells without function (TAPCELL_ASAP7_75t_R).
+# cells without function (TAPCELL_ASAP7_75t_R). EQUIV_RTL_DIR names an RTL
+# folder other than rtl/ (the final revision's patched copy).
 set -eu
 if [ $# -lt 3 ]; then
   echo "usage: tools/equiv.sh TOP LEVEL_DIR CLOCK.." >&2
@@ -22,6 +23,7 @@ out=${EQUIV_OUT:-equiv}
 constants=${EQUIV_CONSTANTS:-}
 removed=${EQUIV_REMOVE_PORTS:-}
 ignored=${EQUIV_IGNORED_CELLS:-}
+rtl=$(realpath "${EQUIV_RTL_DIR:-$root/rtl}")
 if [ ! -s "$level/$netlist" ] || [ ! -d "$level/synth/stages" ]; then
   echo "equiv: no netlist $netlist or no stages in $level" >&2
   exit 2
@@ -30,7 +32,7 @@ rm -rf "$level/$out"
 mkdir -p "$level/$out/netlist"
 
 # reference
-sources="$root/rtl/vperm_pkg.sv $root/rtl/$top.sv"
+sources="$rtl/vperm_pkg.sv $rtl/$top.sv"
 libs=""
 for lib in $SYNTH_LIBS; do
   libs="$libs --lib $lib"
@@ -39,7 +41,7 @@ remove_options=""
 for port in $removed; do
   remove_options="$remove_options --remove-port $port"
 done
-gatesyn ref --top "$top" $libs -y "$root/rtl" --threads 4 $remove_options \
+gatesyn ref --top "$top" $libs -y "$rtl" --threads 4 $remove_options \
   --findings "$level/$out/findings.txt" -o "$level/$out/reference.v" $sources \
   > "$level/$out/reference.log" 2>&1 || { tail -n 20 "$level/$out/reference.log"; exit 1; }
 

@@ -1,6 +1,12 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP OUT_DIR
 lassign $argv top out_dir
 set root [file normalize [file join [file dirname [info script]] ..]]
+# SYNTH_RTL_DIR points at a patched copy of rtl/ (the final revision)
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
+} else {
+    set rtl_dir $root/rtl
+}
 file mkdir $out_dir
 
 # libraries and views
@@ -31,12 +37,12 @@ if {$top eq "vperm"} {
 }
 
 # sources
-set sources [list $root/rtl/vperm_pkg.sv $root/rtl/$top.sv]
+set sources [list $rtl_dir/vperm_pkg.sv $rtl_dir/$top.sv]
 if {$top eq "vperm"} {
-    lappend sources $root/rtl/vperm_slice.sv
+    lappend sources $rtl_dir/vperm_slice.sv
     read_rtl -blackbox vperm_slice
 }
-read_rtl -top $top -library_dir $root/rtl {*}$sources
+read_rtl -top $top -library_dir $rtl_dir {*}$sources
 
 # constraints
 read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc

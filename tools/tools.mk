@@ -1,7 +1,8 @@
 # Tool command lines. Other makefiles use only these variables.
 
 # synthesis: $(SYNTHESIZE) TOP OUT_DIR, with SYNTH_LIBS, SYNTH_LEFS,
-# SYNTH_WIRE_RC and SYNTH_THREADS in the environment
+# SYNTH_WIRE_RC and SYNTH_THREADS in the environment, and SYNTH_RTL_DIR for
+# an RTL folder other than rtl/
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # equivalence of a synthesized level with its RTL: $(EQUIV) TOP LEVEL_DIR CLOCK..
