@@ -244,6 +244,83 @@ zero with ``res_last`` equal to its ``idx_last``, and ``STATUS.gen_refused``
 is set. With ``idx_last`` high it ends its gather and releases the group as
 any other last beat does.
 
+Generated indices (revision 0x01)
+---------------------------------
+
+The final revision (``ID`` revision 0x01) accepts generated gathers in
+place of refusing them. A generated gather names no index register: the
+index of destination element ``n`` is ``base + stride * n``. The base
+revision (0x00) refuses every beat with ``idx_gen`` high, as above.
+
+A gather is a generated gather when its first beat has ``idx_gen`` high,
+and an index gather otherwise. The kind holds for every beat of the gather
+up to and including the beat with ``idx_last``: ``idx_gen`` of a later beat
+is not read, and neither is ``idx_data`` of a later beat of a generated
+gather. Each beat's ``idx_sew`` and ``idx_last`` count as for an index beat.
+The first beat after a reset of the ``clk`` domain starts a gather.
+
+The first beat of a generated gather holds, in each 64-bit word ``w`` (0 to
+7) of ``idx_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - ``idx_data[64*w+15 : 64*w]``
+     - ``base``
+     - unsigned, 0 to 65,535
+   * - ``idx_data[64*w+31 : 64*w+16]``
+     - ``stride``
+     - two's complement, -32,768 to 32,767
+   * - ``idx_data[64*w+63 : 64*w+32]``
+     - not read
+     -
+
+Word ``w`` serves the destination elements in result bytes ``8w`` to
+``8w+7`` of every beat of the gather. A core puts the same base and stride
+into all eight words; different words give each 64-bit word of the result
+its own base and stride.
+
+Destination element ``n`` counts from the gather's first beat: for element
+position ``e`` of a beat, ``n`` is ``e`` plus the number of elements of the
+gather's earlier beats, ``512/SEW`` for each, by each beat's own ``SEW``.
+With one ``SEW`` throughout, ``n = b * 512/SEW + e`` for beat ``b`` (0 for
+the first). Its index is
+
+    ``i = (base + stride * n) mod 65,536``,
+
+an unsigned 16-bit value: every term is taken modulo 2\ :sup:`16`, so a
+negative sum wraps to 32,768 or more. The element is then read as for an
+index beat with index ``i`` ("Result bus"): group bytes ``i*SEW/8`` to
+``i*SEW/8+SEW/8-1`` when ``i * SEW/8 < beats*64`` (in range), and zero
+otherwise, with ``beats`` the beat count of the group that the gather reads.
+A wrapped negative index is out of range, since a group holds at most
+4,096 elements.
+
+For example, with a group of 64 beats, ``SEW`` = 8, base 5 and stride 1
+(a slide down by 5), element ``n`` of the gather returns group byte
+``n + 5``, and elements 4,091 to 4,095 of the gather's 64th beat return
+zero. With ``SEW`` = 64, base 3 and stride 4, element ``n`` reads element
+``3 + 4n``, the fourth field of each four-element segment (a segment
+deinterleave). With stride -1 and base 7, elements 0 to 7 read elements 7
+down to 0 and every later element is zero. With stride 0, every element
+reads element ``base``.
+
+Generated beats keep the order, the flow control and the release rules of
+index beats. Without bank conflicts, the result of a generated beat
+accepted on edge ``E`` is presented after edge ``E+9`` at the latest, and
+a gather of generated beats runs at one beat, 512 result bits, a cycle.
+Results stay in order, so an index beat that follows generated beats
+without a gap in the index stream is also presented one cycle later, after
+edge ``E+9``, until the stream pauses. A generated gather releases its
+group one cycle later than an index gather, so back-to-back gathers run at
+the full rate when each is at least eight beats longer than its group.
+Generated indices reach any word of a group, so a beat may need up to
+eight cycles in a slice, each a replay cycle after the first.
+``STATUS.gen_refused`` is never set in this revision.
+
 Register port
 -------------
 
@@ -329,7 +406,8 @@ Registers
      - 0x0
      - [15:0] replay cycles of slice 0 to 7, saturating at 0xFFFF
 
-The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 24.
+The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 24; the
+final revision reads 0x5650_1801.
 
 ``MODE.gate_open`` holds every clock gate of the unit open. It changes no
 result and is meant for debug and power measurement. ``MODE.count_enable``
@@ -337,7 +415,7 @@ lets the replay counters count.
 
 ``STATUS.no_last`` is set when a group is closed at 64 beats without
 ``src_last``. ``STATUS.gen_refused`` is set when an index beat with
-``idx_gen`` is refused. Both are sticky until written with a one.
+``idx_gen`` is refused (base revision only). Both are sticky until written with a one.
 
 ``GROUP`` shows the two halves. A state is 0 for empty, 1 for loading, 2 for
 loaded and 3 for draining (the gather's last index beat has been accepted
