@@ -78,10 +78,9 @@ it, and one more pair in each channel between slice columns
 (runs/top_route_third.rst). The chip's grid must land on every strap,
 with its M8 straps no more than 18 um apart. The block's own IR check is fed
 at such landings. Within the block, static drop is held to 3% (1.0% in the
-slices and 2.0% at the top) at 1.5 mW a macro. The drop in the chip's grid
-above M7 is the chip's own. Sign-off puts the block at about 890 mW on the
-workload, of which 830 mW is the register file macros, each counted at its
-Liberty power plus 1.5 mW (runs/top_route_third.rst).
+slices and 2.0% at the top), with each register file macro at its Liberty
+power at 900 MHz (about 4.8 mW, above the specification's 1.5 mW). The drop
+in the chip's grid above M7 is the chip's own.
 
 Hand-off views
 --------------

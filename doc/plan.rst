@@ -505,9 +505,9 @@ source pins lie on the top's tracks. A mirrored slice cannot have both on
 track, since the kit's M4 and M6 track offsets differ by 4 nm, and the south
 row keeps its M6 pins on track, two thirds of the source pins.
 
-The west strip holds the input port registers, the decode, the dealt
-registers and the group control, and it carries the deal wires of each row
-north or south. The east strip holds the sixteen skid entries, the merge and
+The west strip holds the input port registers, and with the north and
+south strips the decode, the dealt registers and the group control. It
+carries the deal wires of each row north or south. The east strip holds the sixteen skid entries, the merge and
 the result port register. The north and south strips carry each row's deal,
 result, control and scan wires, and the south strip also holds the register
 port. The placed top has 3,024 um² of cells, 11.6% of the strips and
@@ -531,10 +531,21 @@ channels:
    * - Channel between rows
      - 2.6%
 
-Global routing of that placement overflows 16 gcell edges by one track each,
-all along the west edge of column 0, where the source pins of ``u_slice_0``
-and ``u_slice_4`` sit in gcells that the slice blocks whole
-(runs/top_place_first.rst).
+The west edge is laid out in three bands. Every source bit runs from its
+port register to the west pins of both first slices, which lie either side
+of the row channel at the same distance from it, so any pin between them
+costs no wire. The source pins take the middle band, 70 um high and
+centred on the row channel, in the order of that distance, from the centre
+outwards, with the index and source control pins nearest the centre. The
+index bits go to the deal registers of their own row, so the north row's
+(``idx_data[255:0]``) take the north band and the south row's the south
+band. The port registers, their enable muxes and the inverters behind
+them are held in the west strip by a placement region. Earlier, index bits
+0 to 255 had their pins in the south half, the placer had taken their port
+registers up to 190 um east towards the deal registers, and about 1,000
+nets crossed the strip at the row channel's mouth: global routing then
+detoured nets there, and the input paths missed setup by 0.21 ns at SS
+through the detours and their hold buffers (runs/top_route_fourth.rst).
 
 Over the slices the top has only M7, which runs north to south, since the
 slice abstract blocks M1 to M6 over the whole slice. The top's M5 and M6
@@ -583,8 +594,9 @@ register, edge 3 queue head (``deal_credit`` set), edge 4 the top's credit
 return register, edge 5 ``idx_ready`` recomputed. The credit is used again at
 edge 6, so the loop is 6 cycles. A slice runs at full rate with 6 credits,
 and 8 with a repeater stage each way. ``IQ_DEPTH`` is 24, the largest depth
-accepted, since the slice stays below the planned 22,000 cells at every
-depth and 24 comes nearest (runs/synthesis.rst). It leaves 16 to 18 sets to
+accepted (runs/synthesis.rst). The slice synthesizes to 15,190 cells at
+that depth, so its planned size is about 16,000 cells with the final drop's
+8%, against a first estimate of 22,000 made before the depth was set. It leaves 16 to 18 sets to
 absorb one slice's replays before ``idx_ready`` falls.
 
 The slice result buffer has four entries, the last being the output
@@ -687,19 +699,74 @@ macro model with a 10% derate, so its slack stays an estimate. A repeater
 stage (the spare cycle) is needed only if a long wire comes out above about
 0.9 ns.
 
+Port budgets and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at each level's
+registers. Their minimum input delays set how much hold padding the slice
+needs behind its inputs, so each comes from the driver's earliest change at
+the fast corner, less the worst clock-pin skew between the driving and the
+receiving instance at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice inputs
+     - Driver
+     - Earliest change after the driver's mean arrival (FF)
+     - Skew at the top (FF)
+     - Minimum input delay
+   * - ``src_in_*``
+     - the previous slice's ``src_out`` register, or for ``u_slice_0`` and
+       ``u_slice_4`` the top's source port register
+     - 63 ps: ``src_out`` changes at least 171.6 ps after the clock pin by
+       the slice's fast view, whose registers are clocked 90.6 to 126.5 ps
+       after it (108 ps mean)
+     - 25 ps between neighbouring slices' ``clk`` pins
+     - 35 ps
+   * - ``deal_*``, ``res_ready``, ``ctl_mode``, ``rst_n``
+     - the top's registers in its strips, through repeaters
+     - a flop's clock to output and the repeaters, with the top's tree
+       balanced to the slices' insertion delay
+     - included in the margin below
+     - 20 ps
+   * - ``scan_in``
+     - the previous slice's ``scan_out`` or a top scan port
+     - 0 at a port
+     -
+     - 0
+
+On the top's global routes at FF, with these slices, the hops between
+slices met the slices' hold requirements by at least 84 ps, the source
+port register's data by at least 148 ps, and the deal, result-ready,
+mode and reset inputs by at least 45 ps (runs/top_route_fourth.rst). Flat timing judges the budgets (runs/own_checks.rst). The slice's
+hold buffers fell from 3,118 to 2,403 with these minima, the rest being
+mostly on the register file inputs, which need about 50 ps of hold
+(runs/slice_hold_budgets.rst).
+
+The top's west inputs keep the specification's minimum of 0 from the mean
+arrival. Their port registers are clocked about 30 ps after the mean, so
+each input takes two or three hold buffers. Moving the port registers'
+leaf buffers up their branches brought them to the mean at SS but not at
+FF, where they stayed about 20 ps late, since each leaf moved up loads the
+net above it, and the buffers stayed (runs/top_route_fourth.rst). The
+padding is harmless to setup since the port registers stand beside their
+pins (Top, below).
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 3% static drop of the specification is split into 1.0% for the slice and
-2.0% for the top, at 1.5 mW a macro. The slice grid is M1 and M2 rails, M5
+2.0% for the top. The slice grid is M1 and M2 rails, M5
 straps every 2.7 um, M6 straps (0.288 um wide at a 5.4 um pitch), and five
 M5 pairs over each macro joined to its M4 bars. Its supply pins are the M6
 straps. The top adds M7 straps over everything, joined to the slices' M6
 pins where they cross.
 
-The sign-off check counts each macro at its Liberty power at 900 MHz plus
-the specification's 1.5 mW, about 6.5 mW a macro, and the macros draw 104 of
-the slice's 110 mW (runs/slice_signoff_first.rst). Their current reaches
+The specification gives 1.5 mW a macro. The register file's Liberty view
+draws about 4.8 mW at 900 MHz from its two clock pins, so the IR check
+judges each macro at that power, which is the stricter basis, and adds
+nothing to it, so the sixteen macros draw about 77 mW of a slice. Their current reaches
 them along the M6 straps, so the drop along M6 between two M7 taps grows
 with the square of the tap spacing. The M7 pitch must also divide the
 102.72 um column pitch, so that every slice sees its taps at the same
@@ -727,8 +794,6 @@ of each M6 strap, so it sees the drop along M6 between taps. The top's
 floorplan check compares the taps over every slice with those feed points.
 The top's check draws each slice's power at its pins and is fed where the
 chip grid's M8 straps land on the top's M7 straps (``scripts/top_feed_points.py``).
-The slices draw about 110 mW each, 3.4 times the plan's first estimate,
-because the check counts each macro at its Liberty power plus the 1.5 mW.
 With 1.024 um straps the top dropped 2.17% between landings 36 um apart;
 at 18 um, from 9 um above the south edge, 1.45% in its whole sign-off run,
 which with the slice's 0.62% makes 2.07% of the 3% (runs/top_route_third.rst,

@@ -207,29 +207,45 @@ proc place_edge_pins {edge spans ports} {
   }
 }
 
-# Source and index bits alternate along the west edge, since the source
-# register drives both rows' first slices and the index register feeds the
-# deal of both rows. The result bits run in slice order from the north
-# corner and the south corner towards the middle, where the merge sits.
-proc interleave {first second} {
-  set merged {}
-  set count [expr {max([llength $first], [llength $second])}]
-  for {set index 0} {$index < $count} {incr index} {
-    if {$index < [llength $first]} {
-      lappend merged [lindex $first $index]
-    }
-    if {$index < [llength $second]} {
-      lappend merged [lindex $second $index]
-    }
-  }
-  return $merged
+# West edge, in three bands. Every source bit runs from its port register
+# to the west pins of both rows' first slices, and its two slice pins lie
+# either side of the row channel at the same distance from it, so the
+# source pins take the middle band, ordered by that distance from its
+# centre outwards. A pin beyond its two slice pins would lengthen the net
+# by twice the overshoot, and bits that crossed the middle ran 512 upright
+# wires through the strip beside the row channel's mouth. The index bits
+# go to the deal registers of their own row of slices, so the north row's
+# bits (0 to 255) take the north band and the south row's the south band.
+set middle_y [expr {($south_y + $slice_height + $north_y) / 2}]
+set middle_half 35.0
+set source_keys {}
+foreach port [concat [ports_matching src_valid] [ports_matching src_ready] [ports_matching src_last] \
+    [ports_matching idx_valid] [ports_matching idx_ready] [ports_matching idx_last] \
+    [ports_matching idx_sew*] [ports_matching idx_gen]] {
+  lappend source_keys [list $port -1]
 }
-
-set source_ports [concat [ports_matching src_valid] [ports_matching src_ready] [ports_matching src_last] \
-  [ports_matching src_data*]]
-set index_ports [concat [ports_matching idx_valid] [ports_matching idx_ready] [ports_matching idx_last] \
-  [ports_matching idx_sew*] [ports_matching idx_gen] [ports_matching idx_data*]]
-set west_ports [interleave $source_ports $index_ports]
+foreach port [ports_matching src_data*] {
+  regexp {\[([0-9]+)\]} $port -> bit
+  set mterm [$slice findMTerm "src_in_data\[$bit\]"]
+  if {$mterm eq "NULL"} {
+    error "$slice_master has no pin src_in_data\[$bit\]"
+  }
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  lappend source_keys [list $port [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set middle_ports {}
+set index 0
+foreach entry [lsort -integer -index 1 [lsort -dictionary -index 0 $source_keys]] {
+  if {$index % 2 == 0} {
+    lappend middle_ports [lindex $entry 0]
+  } else {
+    set middle_ports [linsert $middle_ports 0 [lindex $entry 0]]
+  }
+  incr index
+}
+set index_bits [ports_matching idx_data*]
+set south_band_ports [lreverse [lrange $index_bits 256 511]]
+set north_band_ports [lreverse [lrange $index_bits 0 255]]
 
 set result_data [ports_matching res_data*]
 set east_ports [concat [lrange $result_data 256 511] [ports_matching res_valid] [ports_matching res_last] \
@@ -249,9 +265,16 @@ for {set chain 8} {$chain >= 0} {incr chain -1} {
   lappend south_ports "scan_out\[$chain\]"
 }
 
-set side_spans [list [list M4 1.0 [expr {$die_height - 1.0}]] [list M6 1.0 [expr {$die_height - 1.0}]]]
+proc edge_spans {low high} {
+  return [list [list M4 $low $high] [list M6 $low $high]]
+}
+set side_spans [edge_spans 1.0 [expr {$die_height - 1.0}]]
+set middle_low [expr {$middle_y - $middle_half}]
+set middle_high [expr {$middle_y + $middle_half}]
 set pin_table [list \
-  [list left $side_spans $west_ports] \
+  [list left [edge_spans 1.0 [expr {$middle_low - 0.2}]] $south_band_ports] \
+  [list left [edge_spans $middle_low $middle_high] $middle_ports] \
+  [list left [edge_spans [expr {$middle_high + 0.2}] [expr {$die_height - 1.0}]] $north_band_ports] \
   [list right $side_spans $east_ports] \
   [list bottom [list [list M5 2.0 [expr {$die_width - 2.0}]]] $south_ports]]
 suppress_message PPL 70

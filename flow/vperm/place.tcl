@@ -10,6 +10,58 @@ file mkdir $reports
 # so repair leaves those nets as they are.
 set_dont_touch [get_nets -of_objects [get_pins u_slice_*/src_out_*]]
 
+# The west port registers stay in the west strip, beside their pins. Left
+# to the placer, index port registers went up to 190 um east, towards the
+# deal registers, and their input nets crossed the strip and the mouth of
+# the row channel, where global routes overflowed and detoured.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set west_edge [expr {[lindex [[$block findInst u_slice_0] getLocation] 0] - round(0.5 * $units)}]
+set die [$block getDieArea]
+set west_region [odb::dbRegion_create $block west_ports]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region 0 [$die yMin] $west_edge [$die yMax]
+set west_group [odb::dbGroup_create $west_region west_ports]
+set west_registers 0
+set west_cells 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(index|source)_input\.port_} [$inst getName]]} {
+    continue
+  }
+  $west_group addInst $inst
+  incr west_registers
+  incr west_cells
+
+  # The enable mux in front of the register and the inverter behind it go
+  # with it. The flops have an inverted output only, and the source bits'
+  # inverters, which drive both rows' slices, had gone into the mouth of
+  # the channel between the rows.
+  set data_net [[$inst findITerm D] getNet]
+  if {$data_net ne "NULL" && [llength [$data_net getITerms]] == 2} {
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
+        $west_group addInst [$iterm getInst]
+        incr west_cells
+      }
+    }
+  }
+  foreach output {Q QN} {
+    set output_iterm [$inst findITerm $output]
+    if {$output_iterm eq "NULL" || [$output_iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output_iterm getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [$load getGroup] eq "NULL" &&
+          [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        $west_group addInst $load
+        incr west_cells
+      }
+    }
+  }
+}
+puts "west port registers held in the west strip: $west_registers, $west_cells cells with their muxes and inverters"
+
 # first placement and scan chains
 set placement_density 0.60
 global_placement -skip_io -density $placement_density
@@ -24,7 +76,6 @@ source $flow_dir/vperm/stitch.tcl
 # up to 94 um from their pins, and repair turned 386 of them into
 # inverters. The buffers and the ports' nets are therefore kept from repair.
 buffer_ports -inputs -outputs
-set block [ord::get_db_block]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
