@@ -2,13 +2,16 @@
 # from the tools' make file. Each stage saves its database under
 # build/vperm_slice/STAGE/ and reruns when its inputs or an earlier stage change.
 
-SLICE_BUILD := build/vperm_slice
-SLICE_NETLIST := $(SLICE_BUILD)/synth/synth.v
+SLICE_BUILD ?= build/vperm_slice
+SLICE_NETLIST ?= $(SLICE_BUILD)/synth/synth.v
 SLICE_SDC := constraints/vperm_slice.sdc
 SLICE_SETUP := flow/lib/setup.tcl flow/lib/checks.tcl flow/vperm_slice/setup.tcl tools/layout_hooks.tcl
 LAYOUT_THREADS ?= 4
 
 SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan/vperm_slice.odb
+# The final revision reads its floorplan from the base's database.
+SLICE_FLOORPLAN_SCRIPT ?= flow/vperm_slice/floorplan.tcl
+SLICE_BASE_FLOORPLAN ?=
 SLICE_PLACE := $(SLICE_BUILD)/place/vperm_slice.odb
 SLICE_CLOCK := $(SLICE_BUILD)/clock/vperm_slice.odb
 SLICE_GROUTE := $(SLICE_BUILD)/groute/vperm_slice.odb
@@ -31,10 +34,11 @@ slice-route: $(SLICE_ROUTE)
 slice-final: $(SLICE_FINAL) $(SLICE_BUILD)/final/final.gds
 slice-gds: $(SLICE_BUILD)/final/final.gds
 
-$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/floorplan.tcl) \
-		$(call content,flow/vperm_slice/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl)
+$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,$(SLICE_SETUP)) $(call content,$(SLICE_FLOORPLAN_SCRIPT)) \
+		$(call content,flow/vperm_slice/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl) \
+		$(if $(SLICE_BASE_FLOORPLAN),$(SLICE_BASE_FLOORPLAN) $(call content,flow/lib/frame.tcl))
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
-	$(call slice_layout,flow/vperm_slice/floorplan.tcl,floorplan)
+	$(call slice_layout,$(SLICE_FLOORPLAN_SCRIPT),floorplan,$(if $(SLICE_BASE_FLOORPLAN),BASE_FLOORPLAN=$(abspath $(SLICE_BASE_FLOORPLAN))))
 
 $(SLICE_PLACE): $(SLICE_FLOORPLAN) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/place.tcl) \
 		$(call content,flow/scan/stitch.tcl) $(call content,flow/scan/nets.tcl)

@@ -18,6 +18,8 @@ TOP_SLICE_LIBS := $(foreach corner,slow fast,$(TOP_SLICE_VIEWS)/vperm_slice_$(co
 TOP_SLICE_GDS ?= build/vperm_slice/final/final.gds
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/vperm.odb
+TOP_FLOORPLAN_SCRIPT ?= flow/vperm/floorplan.tcl
+TOP_BASE_FLOORPLAN ?=
 TOP_PLACE := $(TOP_BUILD)/place/vperm.odb
 TOP_CLOCK := $(TOP_BUILD)/clock/vperm.odb
 TOP_GROUTE := $(TOP_BUILD)/groute/vperm.odb
@@ -40,10 +42,11 @@ top-route: $(TOP_ROUTE)
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final/final.gds
 top-gds: $(TOP_BUILD)/final/final.gds
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/floorplan.tcl) \
-		$(call content,flow/vperm/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl)
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,$(TOP_FLOORPLAN_SCRIPT)) \
+		$(call content,flow/vperm/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl) \
+		$(if $(TOP_BASE_FLOORPLAN),$(TOP_BASE_FLOORPLAN) $(call content,flow/lib/frame.tcl))
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
-	$(call top_layout,flow/vperm/floorplan.tcl,floorplan)
+	$(call top_layout,$(TOP_FLOORPLAN_SCRIPT),floorplan,$(if $(TOP_BASE_FLOORPLAN),BASE_FLOORPLAN=$(abspath $(TOP_BASE_FLOORPLAN))))
 
 $(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/place.tcl) \
 		$(call content,flow/vperm/stitch.tcl) $(call content,flow/scan/nets.tcl)
@@ -73,6 +76,7 @@ $(TOP_FINAL): $(TOP_ROUTE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call c
 # Sign-off reads the final folder, so the ECO's DEF and GDS then replace the
 # final ones there. The final stage's DEF stays as final/vperm.def.
 TOP_ECO_PARASITICS ?= build/signoff/vperm.eco/parasitics
+TOP_SIGNOFF ?= signoff/vperm.toml
 TOP_ECO := $(TOP_BUILD)/eco/vperm.odb
 
 top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
@@ -80,7 +84,7 @@ top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
 	cp $(TOP_BUILD)/eco/final.gds $(TOP_BUILD)/final/final.gds
 
 $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL)
-	signoff run signoff/vperm.toml --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
+	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
 
 $(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) \
 		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/eco.tcl)
