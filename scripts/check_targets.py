@@ -130,9 +130,9 @@ def slice_targets(args, targets, sizes):
         area = sum(sizes[cell][0] * sizes[cell][1] for cell in netlist_cells(args.slice_synth)
                    if cell in sizes and cell != MACRO)
         utilization = area / free_area(die, components)
-        targets.judge("slice.utilization.base", abs(utilization - BASE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+        targets.judge("slice.utilization.synthesized", abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE,
                       f"{area:.0f} um2 synthesized in {free_area(die, components):.0f} um2, {utilization:.3f} "
-                      f"(target {BASE_UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+                      f"(target {args.utilization} +- {UTILIZATION_TOLERANCE})")
 
     def placed():
         stage, _ = latest(args.slice_build, SLICE)
@@ -140,7 +140,7 @@ def slice_targets(args, targets, sizes):
         area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _ in components
                    if master in sizes and master != MACRO and not PHYSICAL_ONLY.match(master))
         utilization = area / free_area(die, components)
-        targets.judge("slice.utilization.placed", utilization >= BASE_UTILIZATION - UTILIZATION_TOLERANCE,
+        targets.judge("slice.utilization.placed", utilization >= args.utilization - UTILIZATION_TOLERANCE,
                       f"{area:.0f} um2 at {stage}, {utilization:.3f} (repair only adds to the base)")
 
     def square():
@@ -303,6 +303,8 @@ def main():
     parser.add_argument("--slice-lef", default="build/vperm_slice/views/vperm_slice.lef")
     parser.add_argument("--slice-report", default="build/signoff/vperm_slice/report.json")
     parser.add_argument("--top-report", default="build/signoff/vperm/report.json")
+    parser.add_argument("--utilization", type=float, default=BASE_UTILIZATION,
+                        help="the slice's synthesized utilization target: 0.51 for the base, 0.55 for the final revision")
     parser.add_argument("--any-stage", action="store_true",
                         help="take the Vt mix from the latest stage when there is no final netlist")
     args = parser.parse_args()

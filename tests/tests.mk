@@ -1,7 +1,8 @@
 # Checks of the project's own test cases, run from the repository root
 
 XCHECK_DIR := $(BUILD_DIR)/xcheck
-XCHECK_FILES := rtl/vperm_pkg.sv $(filter-out rtl/vperm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+XCHECK_RTL := rtl
+XCHECK_FILES := $(XCHECK_RTL)/vperm_pkg.sv $(filter-out $(XCHECK_RTL)/vperm_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
 	$(wildcard tb/models/*.sv) tests/cases/reset_x_tb.sv
 
 .PHONY: xcheck

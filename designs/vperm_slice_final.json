@@ -1,0 +1,87 @@
+{
+  "top": "vperm_slice",
+  "files": [
+    "build/final/src/rtl/vperm_pkg.sv",
+    "build/final/src/rtl/vperm_slice.sv",
+    "build/final/src/rtl/vperm_write_path.sv",
+    "build/final/src/rtl/vperm_index_queue.sv",
+    "build/final/src/rtl/vperm_index_generate.sv",
+    "build/final/src/rtl/vperm_generate_lanes.sv",
+    "build/final/src/rtl/vperm_request_decode.sv",
+    "build/final/src/rtl/vperm_pick.sv",
+    "build/final/src/rtl/vperm_crossbar_pair.sv",
+    "build/final/src/rtl/vperm_crossbar_merge.sv",
+    "build/final/src/rtl/vperm_result_buffer.sv",
+    "build/final/src/rtl/vperm_bank.sv",
+    "build/final/src/rtl/vperm_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vperm_tb",
+    "files": [
+      "build/final/src/rtl/vperm_pkg.sv",
+      "build/final/src/rtl/vperm.sv",
+      "build/final/src/rtl/vperm_cfg_front.sv",
+      "build/final/src/rtl/vperm_group_control.sv",
+      "build/final/src/rtl/vperm_index_input.sv",
+      "build/final/src/rtl/vperm_registers.sv",
+      "build/final/src/rtl/vperm_reset_sync.sv",
+      "build/final/src/rtl/vperm_result_merge.sv",
+      "build/final/src/rtl/vperm_skid_buffer.sv",
+      "build/final/src/rtl/vperm_source_input.sv",
+      "build/final/src/tb/vperm_ref.sv",
+      "build/final/src/tb/vperm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sew +seed=2",
+      "+test=conflict +seed=3",
+      "+test=tables +seed=4",
+      "+test=no_last +seed=5",
+      "+test=refused +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_cfg +seed=9",
+      "+test=reset_odd +seed=13",
+      "+test=release_replay +seed=14",
+      "+test=generated_workload +seed=25"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/final/src/tb/vperm_ref.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/vperm_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
