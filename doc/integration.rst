@@ -85,12 +85,15 @@ in the chip's grid above M7 is the chip's own.
 Hand-off views
 --------------
 
-``make handoff`` builds the base's views into ``build/handoff/base/``. Each
-corner's timing view is written in a session with only that corner's
-libraries and the slices' view of the same corner, and without the drivers
-that the block's own constraints put on its inputs, which a timing model
-would count into every arc. The final drop's views will go to
-``build/handoff/final/`` once the drop is built.
+``make handoff`` builds the views of both revisions, the base's into
+``build/handoff/base/`` and the final revision's into
+``build/handoff/final/``, with the same file names in each. Each corner's
+timing view is written in a session with only that corner's libraries and
+the slices' view of the same corner, and without the drivers that the
+block's own constraints put on its inputs, which a timing model would
+count into every arc. The rule then compares the two revisions' LEF
+abstracts (``scripts/check_lef_pins.py``): size, every pin's name,
+direction, layers and shapes must be the same, and they are.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +121,13 @@ estimate until a characterized macro replaces it.
 Revisions
 ---------
 
-The base revision ships with the current core stepping. The final drop adds
-generated indices (``idx_gen``) for the next stepping. Its netlist, Liberty
-and SPEF views differ from the base, while its LEF, pins and supply straps
-are the same, so either drops into the same slot.
+The base revision (``build/handoff/base/``) ships with the current core
+stepping. The final revision (``build/handoff/final/``) adds generated
+indices (``idx_gen``, Interface, "Generated indices") for the next
+stepping. It is laid out in the base's floorplan database, so its outline,
+pins, slice places and supply straps are the base's. Its netlist, Liberty
+and SPEF views differ from the base, while its LEF is the same, so either
+drops into the same slot.
 
 Software and test tell them apart by the revision field, bits [7:0] of the
 ``ID`` register at address 0x00. It reads 0x00 in the base and 0x01 in the
