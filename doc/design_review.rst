@@ -66,8 +66,10 @@ run record or document that gives it.
      - medium
      - For a generated beat the top puts the group's beat count on
        ``deal_range``, within the deal's 78 wires in.
-     - Final-drop test with generated indices that reach the last beat of
-       a group just loaded (pending until the drop is built)
+     - ``+test=generated_range`` (final revision): generated gathers taken
+       on the second edge after their group's last beat, ``SEW`` 64 on the
+       last beat of a 64-beat group in both halves, and indices at and past
+       the count
    * - R5
      - A write is in flight and the ``clk`` side has raised its
        acknowledge when ``rst_n`` is asserted. The acknowledge falls while
@@ -178,9 +180,10 @@ run record or document that gives it.
        slice's number in the top and read nowhere in the base. The plan
        ("Final RTL drop") defines ``n = b * 512/SEW + e``, with each slice
        counting ``b`` from the gather's first beat.
-     - The slice's LEF (pins frozen with ``slice_id``); the final drop's
-       generated-index runs (doc/verification.rst, test plan), not built
-       yet
+     - The slice's LEF (pins frozen with ``slice_id``, the same in both
+       revisions by ``scripts/check_lef_pins.py``); ``+test=generated``
+       (final revision): one-beat gathers at every ``SEW`` where each slice
+       must return its own elements, and multi-beat gathers
    * - R16
      - One register write completes, so the request and answer toggles are
        both 1, and the bus then shows another write with ``cfg_req`` low.
@@ -210,7 +213,8 @@ run record or document that gives it.
        pick that empties the last set's pending mask. The plan states the
        rule for the final drop (Flow control, Final RTL drop).
      - ``+test=release_replay`` (base, four picks, next group waiting);
-       the final drop's eight-pick case goes into its test plan
+       ``+test=generated_release`` (final revision, eight picks in every
+       slice, the next group waiting on the source bus, groups tagged)
    * - R18
      - The top's M7 straps have a fixed pitch and the slices repeat every
        column pitch. If the pitch did not divide the column pitch, the

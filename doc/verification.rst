@@ -186,11 +186,18 @@ Runs
        in every case).
      - group release after the last replay of a gather
 
-Test plan for the final drop
-----------------------------
+Runs of the final revision
+--------------------------
 
-The final drop is not built yet. Its bench adds these runs to the base's,
-and keeps every base run.
+The final revision's bench is the base's with ``eco/tb.patch`` applied
+(``make final-src``). The model reads the revision from ``ID`` at the first
+reset: on revision 0x00 a beat with ``idx_gen`` is refused as before, on
+0x01 it starts or continues a generated gather (Interface, "Generated
+indices"), so ``+test=refused`` checks each revision by its own rules. Every
+base run is kept. Its sign-off configurations (``signoff/vperm_final.toml``,
+``signoff/vperm_slice_final.toml``) put the generated workload in the first
+bench, whose figures the goals read, and the models run, the two random
+runs and the other generated runs in a second.
 
 .. list-table::
    :header-rows: 1
@@ -199,22 +206,47 @@ and keeps every base run.
      - Case
      - Covers
    * - ``+test=generated``
-     - One-beat generated gathers at every ``SEW``, base 0 and stride 1:
-       each slice returns its own elements (slice 1 elements 8 to 15 at
-       ``SEW`` 8), never elements 0 to 7 again. Then multi-beat gathers,
-       whose element numbers continue from beat to beat, and a generated
-       gather right after an index gather and after a reset.
+     - One-beat generated gathers at every ``SEW`` with base 0 and stride 1,
+       where each slice must return its own elements (slice 1 elements 8 to
+       15 at ``SEW`` 8); gathers of several beats, past the end of the
+       group too; generated and index gathers back to back with their index
+       streams ahead of their groups; a reset of ``clk`` alone or of both
+       domains halfway through a gather of either kind, with a gather
+       offered from the edge that releases ``rst_n``.
      - R15, element numbering ``b * 512/SEW + e``
    * - ``+test=generated_release``
-     - ``SEW`` 8, base 896 and stride -128, a one-beat gather whose set
-       needs eight picks in ``u_slice_0``, with the other half loaded and
-       the next group waiting on the source bus. Every result must be the
-       gather's own group's.
+     - ``SEW`` 8, stride -128: the eight lanes of a slice read rows 7 down
+       to 0 of bank 0, so the set takes eight picks and the last reads row
+       0, the first row that the next group writes, with that group waiting
+       on the source bus. The groups are tagged, so that a read of the next
+       group or of another row shows in the result.
      - R17, release only with the pick that empties the last set
    * - ``+test=generated_range``
-     - Generated indices that reach the last beat of a group that has just
-       loaded, at ``SEW`` 64, and past the group's element count.
+     - Generated gathers offered before their groups, so that the first
+       beat is taken on the second edge after the group's last beat:
+       ``SEW`` 64 on the last beat of a 64-beat group in both halves, the
+       last beat of other group sizes, indices one below the count, at it,
+       65,535 and below zero, and indices whose byte address passes 65,536.
      - R4, range from the group's beat count on ``deal_range``
+   * - ``+test=generated_patterns``
+     - Slides (stride 1, base k), segment deinterleaves (stride equal to
+       the segment count), negative strides, stride 0, wrap of
+       ``base + stride * n`` past 65,535 and below 0, ``SEW`` changing
+       between beats of one gather, and a different base and stride in
+       every 64-bit word.
+     - the index of every element
+   * - ``+test=generated_random``
+     - Seeded random generated and index gathers mixed, with random data
+       and ``idx_gen`` on the later beats, which the unit must not read.
+     - gather kind from the first beat
+   * - ``+test=generated_workload``
+     - Conflict-free generated gathers: latency of every beat
+       (``FIGURE generated_latency_cycles``, at most 9) and the rate of a
+       long stride-1 gather (``FIGURE generated_result_bits_per_cycle``, 512).
+     - latency and rate
+
+The final revision's sign-off goals read those figures. Its runs measured
+9 cycles and 512 bits a cycle (``vperm_final``, bench group).
 
 Protocol model cases
 --------------------
