@@ -44,12 +44,13 @@ model:
 	$(MAKE) -C model model
 
 # Whole sign-off of both revisions: each level built to GDS, the top's ECO
-# included, the command on each configuration (slices first), recording
-# their figures, then the project's own checks. A configuration with no
-# row in signoff/pending runs with the release bars.
+# included, the command on each configuration (slices first), then the
+# project's own checks. A configuration with no row in signoff/pending runs
+# with the release bars, which compare its figures with runs/signoff.csv.
+# SIGNOFF_RECORD=1 writes that record in place of the release bars.
 SIGNOFF_JOBS ?= 7
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record \
-	$(if $(shell grep -q '^$(1):' signoff/pending 2>/dev/null && echo pending),,--release)
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+	$(if $(SIGNOFF_RECORD),--record,$(if $(shell grep -q '^$(1):' signoff/pending 2>/dev/null && echo pending),,--release))
 
 signoff: signoff-slice signoff-top signoff-final
 	$(MAKE) own-checks

@@ -428,6 +428,12 @@ Floorplan
 Slice
 ~~~~~
 
+.. image:: images/vperm_slice.png
+   :alt: The routed slice
+
+The routed slice of the base, 97.848 x 83.160 um, cells and macros without
+their wires (``make doc-picture``).
+
 The sixteen macros (8.36 x 28 um, pins on one long side in M4) stand in two
 rows of eight along the north and south edges. In each row four pairs face
 each other across a 7 um pin channel, and each pair is banks ``j`` and
@@ -820,20 +826,37 @@ Final RTL drop
 
 The next core stepping adds generated indices, ``base + stride * n`` for
 destination element ``n``, with base and stride on the index bus and
-``idx_gen`` set, so that slides and segment deinterleaves read no index
-register. In each slice an adder per lane and a select go ahead of the
-decoded-request register, in the stage from the deal input register, which
-is off the pick loop. The latency stays at 8 cycles.
+``idx_gen`` set on a gather's first beat, so that slides and segment
+deinterleaves read no index register (Interface, "Generated indices"). The
+drop is kept as a patch on the base RTL (``eco/rtl.patch``) with its own
+sign-off configurations, so that both revisions rebuild, and ``ID`` reads
+revision 0x01.
 
-Element ``n`` of a generated gather counts from the gather's first beat.
-For element position ``e`` (0 to 512/SEW - 1) of the gather's beat ``b``,
-``n = b * 512/SEW + e``, so a one-beat gather at SEW 8 with base 0 and
-stride 1 returns source elements 0 to 63. Every slice receives the same
-base and stride, so each must know which positions it owns: slice ``s``
-holds ``e = s * 64/SEW`` to ``(s + 1) * 64/SEW - 1``. The slice takes ``s``
-from its ``slice_id`` pins and counts ``b`` itself, from 0 at the first set
-dealt after a set with ``deal_last``. The pins are in the base's outline, so
-the drop needs no new one.
+Element ``n`` counts from the gather's first beat. For element position
+``e`` of the gather's beat ``b``, ``n = b * 512/SEW + e`` with one ``SEW``
+throughout, so a one-beat gather at SEW 8 with base 0 and stride 1 returns
+source elements 0 to 63. Each 64-bit word of the first beat carries its
+own base and stride, and every slice takes its own word, so each must know
+which positions it owns: slice ``s`` holds ``e = s * K`` to ``s * K + K - 1``
+with ``K = 64/SEW``. The slice takes ``s`` from its ``slice_id`` pins and
+counts the gather's beats itself, from its first set after a set with
+``deal_last``. The pins are in the base's outline, so the drop needs no new
+one.
+
+In the top, the index port register keeps the gather's kind from its first
+beat, and for a generated beat the dealt register carries the group's beat
+count on ``deal_range`` in place of the range flags. In the slice, the stage
+from the deal input register to the queue forms the set's first two element
+indices, ``W + stride * s * K`` and one stride more, where ``W`` is the
+index of the beat's element 0 (the base, then one stride times 512/SEW more
+with each set), and writes them with the stride and three times the stride
+into the queue entry. Ahead of the decoded-request register, one adder per
+element and a select against the index path form the element's 16-bit
+index, its 12-bit byte address and its range flag. A generated set never
+falls through from the deal input register to the head, so its result
+comes one cycle later than an index beat's, after 9 cycles, within the
+specification. The pick, the banks, the crossbar and the release rule are
+unchanged.
 
 Generated indices reach every row of a bank. At SEW 8 with base 896 and
 stride -128, the eight lanes of ``u_slice_0`` read rows 7 down to 0 of bank
@@ -841,8 +864,7 @@ stride -128, the eight lanes of ``u_slice_0`` read rows 7 down to 0 of bank
 after its first pick, while a new group can write row 0 of the half five
 edges after that pick once the half is released. The rule above, release
 only with the pick that empties the last set's pending mask, keeps such a
-set's reads ahead of the next group's writes. The base already follows it,
-where a set takes at most four picks (SEW 16).
+set's reads ahead of the next group's writes.
 
 For a generated beat the slice forms its own range flags, from the group's
 beat count that the top puts on ``deal_range``. A count of the slice's own
@@ -852,12 +874,14 @@ indices 504 to 511 would read zero in ``u_slice_3`` and ``u_slice_7`` only.
 The count takes seven of the eight range wires, so the deal keeps its 78
 wires in.
 
-Outline, pins, macro placement and the power grid stay as the base froze
-them, and the slice keeps its 308 rows. The drop adds about 8% of logic,
-mostly in the slices: 2,231 x 1.08 = 2,410 um² of synthesized cells in the
-4,392 um² of rows, about 55% against the base's 51% (estimate). The drop is
-kept as a patch on the base RTL with its own sign-off configuration, so that
-both revisions rebuild, and ``ID`` reads revision 0x01.
+Outline, pins, macro placement, taps and the power grid stay as the base
+froze them: the final revision's floorplan stages copy them from the base's
+floorplan databases (``flow/lib/frame.tcl``), and ``scripts/check_frame.py``
+compares the final layouts with the base's floorplans. The drop adds 1,059
+synthesized cells to the slice (15,190 to 16,249) and fills its rows to
+54.5% by the synthesized measure, against the base's 50.8% and the
+estimate of 55%. Its cost in Vt mix, utilization, slack, cells, area and
+power is in doc/final_drop_cost.rst.
 
 References
 ----------
