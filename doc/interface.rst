@@ -291,13 +291,14 @@ the first). Its index is
 
     ``i = (base + stride * n) mod 65,536``,
 
-an unsigned 16-bit value: every term is taken modulo 2\ :sup:`16`, so a
-negative sum wraps to 32,768 or more. The element is then read as for an
-index beat with index ``i`` ("Result bus"): group bytes ``i*SEW/8`` to
-``i*SEW/8+SEW/8-1`` when ``i * SEW/8 < beats*64`` (in range), and zero
-otherwise, with ``beats`` the beat count of the group that the gather reads.
-A wrapped negative index is out of range, since a group holds at most
-4,096 elements.
+an unsigned 16-bit value: every term is taken modulo 2\ :sup:`16`. The
+element is then read as for an index beat with index ``i`` ("Result bus"):
+group bytes ``i*SEW/8`` to ``i*SEW/8+SEW/8-1`` when ``i * SEW/8 < beats*64``
+(in range), and zero otherwise, with ``beats`` the beat count of the group
+that the gather reads. A group holds at most 4,096 elements, so a sum from
+-61,440 to -1 wraps to an index of 4,096 or more and reads zero, while a
+sum further below zero wraps back into range (base 12 and stride -32,768
+give index 12 for ``n`` = 2).
 
 For example, with a group of 64 beats, ``SEW`` = 8, base 5 and stride 1
 (a slide down by 5), element ``n`` of the gather returns group byte
@@ -310,8 +311,11 @@ reads element ``base``.
 
 Generated beats keep the order, the flow control and the release rules of
 index beats. Without bank conflicts, the result of a generated beat
-accepted on edge ``E`` is presented after edge ``E+9`` at the latest, and
-a gather of generated beats runs at one beat, 512 result bits, a cycle.
+accepted on edge ``E`` is presented after edge ``E+9``, or in the cycle
+after the previous result beat, whichever is later, and a gather of
+generated beats runs at one beat, 512 result bits, a cycle. The first beat
+of a generated gather is accepted on the second edge after its group's last
+source beat at the earliest, as for an index gather.
 Results stay in order, so an index beat that follows generated beats
 without a gap in the index stream is also presented one cycle later, after
 edge ``E+9``, until the stream pauses. A generated gather releases its

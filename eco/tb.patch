@@ -338,7 +338,7 @@ that reads revision 0x00.
      check_register(ADDRESS_REPLAY, {16'd0, replay_model[0]}, {what, ", REPLAY0 before"});
  
      // gathers in flight, then the reset
-@@ -1843,6 +1892,698 @@
+@@ -1843,6 +1892,719 @@
      check_model_registers("release_replay");
    endtask
  
@@ -381,7 +381,9 @@ that reads revision 0x00.
 +  endfunction
 +
 +  // Beats after the first carry random data and a random idx_gen, neither
-+  // of which is read.
++  // of which is read. Random values are drawn for every beat and then
++  // chosen, because one simulator makes the calls in both arms of a
++  // condition, and the stimulus must be the same in every simulator.
 +  function automatic void add_generated(input int g, input int length, input int sew_choice,
 +                                        input logic [511:0] fields);
 +    logic [1:0] sew;
@@ -390,11 +392,11 @@ that reads revision 0x00.
 +    /* verilator unroll_disable */
 +    for (int k = 0; k < length; k++) begin
 +      sew = pick_sew(sew_choice);
-+      data = fields;
-+      generated = 1'b1;
-+      if (k > 0) begin
-+        data = random_data();
-+        generated = 1'(random_below(2));
++      data = random_data();
++      generated = 1'(random_below(2));
++      if (k == 0) begin
++        data = fields;
++        generated = 1'b1;
 +      end
 +      add_index_beat(g, sew, data, k == length - 1, generated, k == 0);
 +    end
@@ -409,37 +411,52 @@ that reads revision 0x00.
 +    for (int k = 0; k < length; k++) begin
 +      sew = pick_sew(sew_choice);
 +      indices = make_indices(group_beats[g], sew, kind);
-+      generated = 1'b0;
-+      if (k > 0) begin
-+        generated = 1'(random_below(2));
-+      end
++      generated = 1'(random_below(2)) && k > 0;
 +      add_index_beat(g, sew, indices, k == length - 1, generated, k == 0);
 +    end
 +  endfunction
 +
 +  function automatic logic [15:0] random_stride();
-+    case (random_below(12))
++    int choice;
++    logic [15:0] short_step;
++    logic [15:0] power;
++    logic [15:0] other;
++    choice = random_below(12);
++    short_step = 16'(2 + random_below(7));
++    power = 16'(1 << random_below(16));
++    other = 16'(next_random());
++    case (choice)
 +      0: return 16'd0;
 +      1: return 16'd1;
 +      2: return 16'hFFFF;
-+      3: return 16'(2 + random_below(7));
-+      4: return 16'(-(2 + random_below(7)));
-+      5: return 16'(1 << random_below(16));
-+      6: return 16'(-(1 << random_below(16)));
++      3: return short_step;
++      4: return -short_step;
++      5: return power;
++      6: return -power;
 +      7: return 16'h7FFF;
 +      8: return 16'h8000;
-+      default: return 16'(next_random());
++      default: return other;
 +    endcase
 +  endfunction
 +
 +  function automatic logic [15:0] random_base(input int beats, input logic [1:0] sew);
 +    int limit;
++    int choice;
++    logic [15:0] in_range;
++    logic [15:0] top;
++    logic [15:0] wrapped;
++    logic [15:0] other;
 +    limit = int'(index_limit(beats, sew));
-+    case (random_below(6))
-+      0, 1, 2: return 16'(random_below(limit));
-+      3: return 16'(limit - 1 - random_below(8));
-+      4: return 16'(65536 - random_below(16));
-+      default: return 16'(next_random());
++    choice = random_below(6);
++    in_range = 16'(random_below(limit));
++    top = 16'(limit - 1 - random_below(8));
++    wrapped = 16'(65536 - random_below(16));
++    other = 16'(next_random());
++    case (choice)
++      0, 1, 2: return in_range;
++      3: return top;
++      4: return wrapped;
++      default: return other;
 +    endcase
 +  endfunction
 +
@@ -449,11 +466,11 @@ that reads revision 0x00.
 +    bases[0] = random_base(beats, sew);
 +    strides[0] = random_stride();
 +    for (int word = 1; word < 8; word++) begin
-+      bases[word] = bases[0];
-+      strides[word] = strides[0];
-+      if (per_word) begin
-+        bases[word] = random_base(beats, sew);
-+        strides[word] = random_stride();
++      bases[word] = random_base(beats, sew);
++      strides[word] = random_stride();
++      if (!per_word) begin
++        bases[word] = bases[0];
++        strides[word] = strides[0];
 +      end
 +    end
 +    return word_fields(bases, strides);
@@ -598,11 +615,11 @@ that reads revision 0x00.
 +    for (int k = 0; k < 8; k++) begin
 +      beats = sizes[random_below(7)];
 +      length = 2 + random_below(8);
-+      base = 0;
-+      stride = 1;
-+      if (k % 2 == 1) begin
-+        base = random_below(64);
-+        stride = 1 + random_below(3);
++      base = random_below(64);
++      stride = 1 + random_below(3);
++      if (k % 2 == 0) begin
++        base = 0;
++        stride = 1;
 +      end
 +      add_pattern(beats, length, k / 2, base, stride);
 +    end
@@ -616,13 +633,13 @@ that reads revision 0x00.
 +    // after another starts again from element 0.
 +    /* verilator unroll_disable */
 +    for (int k = 0; k < 24; k++) begin
-+      if (k < 12) begin
-+        g = new_group(sizes[random_below(7)], 1'b1);
-+        length = 1 + random_below(6);
-+      end else begin
-+        g = new_group(1 + random_below(8), 1'b1);
++      beats = sizes[random_below(7)];
++      length = 1 + random_below(6);
++      if (k >= 12) begin
++        beats = 1 + k % 8;
 +        length = 1;
 +      end
++      g = new_group(beats, 1'b1);
 +      if ((k < 12) ? k % 3 != 0 : k % 2 == 0) begin
 +        sew = pick_sew(SEW_MIXED);
 +        fields = random_fields(group_beats[g], sew, 1'(random_below(2)));
@@ -657,7 +674,9 @@ that reads revision 0x00.
 +    int first_number;
 +    logic [7:0][15:0] bases;
 +    logic [7:0][15:0] strides;
++    logic [511:0] fields;
 +    logic [511:0] data;
++    logic generated;
 +    half = groups_loaded % 2;
 +    first = new_group(16, 1'b1, 'hA);
 +    second = new_group(8, 1'b1, 'hB);
@@ -675,14 +694,15 @@ that reads revision 0x00.
 +      strides[word] = 16'hFF80;
 +    end
 +    /* verilator unroll_disable */
++    fields = word_fields(bases, strides);
 +    for (int k = 0; k < length; k++) begin
++      data = random_data();
++      generated = 1'(random_below(2));
 +      if (k == 0) begin
-+        add_index_beat(first, (target > 0) ? first_sew : 2'd0, word_fields(bases, strides), length == 1, 1'b1,
-+                       1'b1);
-+      end else begin
-+        data = random_data();
-+        add_index_beat(first, 2'd0, data, k == length - 1, 1'(random_below(2)), 1'b0);
++        data = fields;
++        generated = 1'b1;
 +      end
++      add_index_beat(first, (k == 0 && target > 0) ? first_sew : 2'd0, data, k == length - 1, generated, k == 0);
 +    end
 +    add_index_gather(second, 2, 0, KIND_CLEAN);
 +    add_generated(third, 4, 0, generated_fields(16'd0, 16'd1));
@@ -810,6 +830,7 @@ that reads revision 0x00.
 +    logic [1:0] sews [8] = '{2'd0, 2'd3, 2'd1, 2'd2, 2'd0, 2'd3, 2'd0, 2'd2};
 +    logic [7:0][15:0] bases;
 +    logic [7:0][15:0] strides;
++    logic [511:0] fields;
 +    logic [511:0] data;
 +    int g;
 +    int base;
@@ -835,10 +856,10 @@ that reads revision 0x00.
 +      if (k % 5 == 0) begin
 +        g = new_group(64, 1'b1);
 +      end
++      fields = generated_fields(16'(3 + 97 * (k / 5)), 16'(1 - 4 * (k / 5)));
++      data = random_data();
 +      if (k % 5 == 0) begin
-+        data = generated_fields(16'(3 + 97 * (k / 5)), 16'(1 - 4 * (k / 5)));
-+      end else begin
-+        data = random_data();
++        data = fields;
 +      end
 +      add_index_beat(g, sews[k], data, k == 4 || k == 7, 1'(k % 2 == 0), k % 5 == 0);
 +    end
@@ -883,6 +904,8 @@ that reads revision 0x00.
 +  // and the clock gates toggled
 +  task automatic test_generated_random();
 +    int g;
++    int beats;
++    logic with_last;
 +    int length;
 +    int sew_choice;
 +    logic [1:0] sew;
@@ -891,11 +914,9 @@ that reads revision 0x00.
 +    cfg_write_register(ADDRESS_MODE, 32'h2);
 +    /* verilator unroll_disable */
 +    for (int k = 0; k < 40; k++) begin
-+      if (random_below(8) == 0) begin
-+        g = new_group(64, 1'b0);
-+      end else begin
-+        g = new_group(1 + random_below(64), 1'b1);
-+      end
++      with_last = random_below(8) != 0;
++      beats = 1 + random_below(64);
++      g = new_group(with_last ? beats : 64, with_last);
 +      length = 1 + random_below(16);
 +      case (random_below(4))
 +        0, 1: begin
@@ -1037,7 +1058,7 @@ that reads revision 0x00.
    initial begin
      if ($value$plusargs("test=%s", test_name)) begin
      end
-@@ -1862,7 +2603,13 @@
+@@ -1862,7 +2624,13 @@
        "conflict": test_conflict();
        "tables": test_tables();
        "no_last": test_no_last();
@@ -1052,7 +1073,7 @@ that reads revision 0x00.
        "registers": test_registers();
        "reset_clk": test_reset_clk();
        "reset_cfg": test_reset_cfg();
-@@ -1870,6 +2617,12 @@
+@@ -1870,6 +2638,12 @@
        "models": test_models();
        "reset_odd": test_reset_odd();
        "release_replay": test_release_replay();
