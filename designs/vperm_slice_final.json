@@ -60,7 +60,7 @@
       "+test=reset_cfg +seed=9",
       "+test=reset_odd +seed=13",
       "+test=release_replay +seed=14",
-      "+test=generated_workload +seed=25"
+      "+test=generated_workload"
     ],
     "timescale": "1ns/1ps"
   },

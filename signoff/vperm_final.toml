@@ -42,7 +42,7 @@ sdc = ["constraints/vperm.sdc"]
 [[extra_bench]]
 top = "vperm_tb"
 files = ["build/final/src/tb/vperm_ref.sv", "build/final/src/tb/vperm_tb.sv"]
-plusargs = ["+test=random +seed=10", "+test=random +seed=11", "+test=generated +seed=20", "+test=generated_release +seed=21", "+test=generated_range +seed=22", "+test=generated_patterns +seed=23", "+test=generated_random +seed=24", "+test=models +seed=12"]
+plusargs = ["+test=random +seed=10", "+test=random +seed=11", "+test=generated +seed=15", "+test=generated_release +seed=16", "+test=generated_range +seed=17", "+test=generated_patterns +seed=18", "+test=generated_random +seed=19", "+test=generated_random +seed=20", "+test=models +seed=12"]
 timescale = "1ns/1ps"
 
 # Only bits 1:0 of a register write carry a field: MODE's two bits and
