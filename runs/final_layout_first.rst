@@ -58,15 +58,22 @@ routed DEF and the final top's ECO DEF all ten rules pass.
 
 It was seen to fail on bad inputs, each a copy of a base DEF:
 
-==========================================================  =====================================  ====
-input                                                        result                                 exit
-==========================================================  =====================================  ====
-one macro moved 54 nm and one M5 strap moved 48 nm           ``MACROS`` and ``SPECIALNETS VDD`` fail   1
-top, one moved M4 track and ``res_valid`` moved 48 nm        ``TRACKS`` and ``PINS`` fail            1
-a stray component line, an unknown statement, garbage in     ``PARSE`` fails                         2
-the special nets, a file cut short, no special nets, no
-file
-==========================================================  =====================================  ====
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+     - Exit
+   * - One macro moved 54 nm and one M5 strap moved 48 nm
+     - ``MACROS`` and ``SPECIALNETS VDD`` fail
+     - 1
+   * - Top, one moved M4 track and ``res_valid`` moved 48 nm
+     - ``TRACKS`` and ``PINS`` fail
+     - 1
+   * - A stray component line, an unknown statement, garbage in the
+       special nets, a file cut short, no special nets, no file
+     - ``PARSE`` fails
+     - 2
 
 The floorplan stage stops with an error when a macro of the base is
 missing from the new netlist, when the top's base is given to the slice,

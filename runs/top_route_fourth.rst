@@ -53,21 +53,51 @@ but at FF they stayed about 20 ps late, since each leaf moved up loaded
 the net above it, and the hold buffers on the west inputs stayed at about
 2,500. That change was taken out.
 
+Sign-off
+--------
+
+A whole run of each level on this layout (before the padding below), with
+the pending rows of the third layout still listed, and without recording:
+
+::
+
+    vperm_slice  FAIL record: cell_area_um2 2981.8, recorded as 3063.2;
+                 power_mw 85.455, recorded as 109.72 (macros now at their
+                 Liberty power alone); every other check passed
+    vperm        fail pending/rule/M7.W.2: nothing fails under the pending row
+                 fail pending/setup/func/SS: nothing fails under the pending row
+                 fail pending/slew/*: nothing fails under the pending row
+                 levels: vperm_slice's report says FAIL (its record)
+                 setup_slack_ns=0.016114 hold_slack_ns=0.005278 power_mw=694.93
+
+drc, timing and slew passed, so the three pending rows went. The IR drop
+was 0.58% in the slice and 1.23% at the top, 1.81% together.
+
+Flat timing then missed hold by 8.3 ps at FF, from ``src_data`` to the
+source port registers. Flat timing takes the mean arrival over the whole
+unit, the slices' registers included, and at FF that lies earlier than the
+top's own mean. The layout mode of ``constraints/vperm.sdc`` now pads the
+west inputs 15 ps beyond their budget. With 25 ps, the ECO ended 0.2 ps
+short of setup on ``src_valid`` to a source port register, since the hold
+buffers sit behind the enable muxes. With 15 ps the ECO ended at +0.008 ns
+setup and +0.010 ns hold, and flat timing passed: setup +24.6 ps, hold
++30.3 ps at SS and +9.1 ps at FF, in both modes.
+
 Results
 -------
 
-==================================  ================  ================
-figure                              third layout      fourth layout
-==================================  ================  ================
-placement, global route overflow    39 markers        none
-final global route, overflow        4 edges           none
-setup WNS at SS, sign-off parasitics  -0.213 ns (no ECO)  +0.011 ns (ECO)
-hold WNS at FF, sign-off parasitics   +0.012 ns           +0.007 ns (ECO)
-cells, fill and taps left out       27,930            24,876
-hold buffers                        7,318             4,678
-cell area                           3,429 um2         3,093 um2
-power estimate (TT, activity 0.1)   26.58 mW          26.13 mW
-==================================  ================  ================
+=================================  ==================  ===============
+figure                             third layout        fourth layout
+=================================  ==================  ===============
+placement, global route overflow   39 markers          none
+final global route, overflow       4 edges             none
+setup WNS at SS, sign-off          -0.213 ns (no ECO)  +0.016 ns (ECO)
+hold WNS, sign-off                 +0.012 ns (no ECO)  +0.005 ns (ECO)
+cells, fill and taps left out      27,930              24,876
+hold buffers                       7,318               4,678
+cell area                          3,429 um2           3,093 um2
+power estimate (TT, activity 0.1)  26.58 mW            26.13 mW
+=================================  ==================  ===============
 
 The power estimate is the layout tool's vectorless figure for the top's
 own cells on the final database, the same for both; sign-off's figure on
