@@ -81,7 +81,10 @@ west inputs 15 ps beyond their budget. With 25 ps, the ECO ended 0.2 ps
 short of setup on ``src_valid`` to a source port register, since the hold
 buffers sit behind the enable muxes. With 15 ps the ECO ended at +0.008 ns
 setup and +0.010 ns hold, and flat timing passed: setup +24.6 ps, hold
-+30.3 ps at SS and +9.1 ps at FF, in both modes.
++30.3 ps at SS and +9.1 ps at FF, in both modes. In the final revision's
+first recording run the same 15 ps left flat hold 4.3 ps short at FF, from
+``idx_data[261]`` to its port register, whose clock came 69 ps after the
+unit's mean arrival, so the padding is now 22 ps (runs/release_1_0.rst).
 
 Results
 -------

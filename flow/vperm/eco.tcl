@@ -58,6 +58,39 @@ set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock leaves whose registers see a slow edge get the next stronger
+# buffer. Sign-off limits the clock slew to 60 ps at TT, and one leaf
+# beside the west port registers, crowded by their hold buffers, reached
+# 61 ps. A stronger leaf clocks its registers earlier, which the west
+# inputs' setup feels, so only leaves over 50 ps at SS change.
+set clock_slew_limit 50.0
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+    }
+  }
+  if {$driver eq "" || $worst <= $clock_slew_limit} {
+    continue
+  }
+  set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+  if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+    incr upsized
+  }
+}
+puts "clock leaves upsized: $upsized"
+
 # Only new and resized cells move in legalisation.
 set unchanged {}
 foreach inst [$block getInsts] {
