@@ -42,22 +42,6 @@ foreach net [$block getNets] {
   }
 }
 
-# repair
-# The slew margin covers the gap between the repair's view of the wires and
-# sign-off's timer on the long nets behind the index inputs.
-remove_fillers
-global_route -start_incremental
-set slew_margin 20
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin
-
-# Hold in both modes: scan_en is free again for the scan paths.
-unset_case_analysis [get_ports scan_en]
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-
 # Clock leaves whose registers see a slow edge get the next stronger
 # buffer. Sign-off limits the clock slew to 60 ps at TT, and one leaf
 # beside the west port registers, crowded by their hold buffers, reached
@@ -66,6 +50,7 @@ set_case_analysis 0 [get_ports scan_en]
 set clock_slew_limit 50.0
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set upsized 0
+set split_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
     continue
@@ -87,9 +72,64 @@ foreach net [$block getNets] {
   if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
     $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
     incr upsized
+  } elseif {$size == [llength $clock_buffers] - 1} {
+    lappend split_leaves [list $net $driver]
   }
 }
+
+# A leaf already on the strongest buffer is split in two: a copy of its
+# buffer on the same input net takes the registers east of the leaf's
+# middle, and stands at their centre.
+set split 0
+foreach entry $split_leaves {
+  lassign $entry net driver
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set moved_sinks [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved_sinks {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved_sinks]}] [expr {$sum_y / [llength $moved_sinks]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+puts "clock leaves split: $split"
 puts "clock leaves upsized: $upsized"
+
+# repair
+# The slew margin covers the gap between the repair's view of the wires and
+# sign-off's timer on the long nets behind the index inputs.
+remove_fillers
+global_route -start_incremental
+set slew_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold in both modes: scan_en is free again for the scan paths. The split
+# clock leaves have no extracted wires yet, so the margin is that of the
+# tree's own repair.
+unset_case_analysis [get_ports scan_en]
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalisation.
 set unchanged {}
