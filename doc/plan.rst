@@ -755,9 +755,18 @@ arrival. Their port registers are clocked about 30 ps after the mean, so
 each input takes two or three hold buffers. Moving the port registers'
 leaf buffers up their branches brought them to the mean at SS but not at
 FF, where they stayed about 20 ps late, since each leaf moved up loads the
-net above it, and the buffers stayed (runs/top_route_fourth.rst). The
-padding is harmless to setup since the port registers stand beside their
-pins (Top, below).
+net above it, and the buffers stayed (runs/top_route_fourth.rst).
+
+Flat timing counts the west inputs from the mean arrival over the whole
+unit, the slices' registers included, which at FF lies earlier than the
+top's own mean. With the budget alone flat hold missed by 8 ps on these
+inputs, so the layout mode of the top's constraints pads them 22 ps beyond
+it. The padding costs the input paths' setup, since the hold buffers stand
+behind the port registers' enable muxes, and the port registers standing
+beside their pins (Top, below) leave room for it. The buffers also crowd
+the port registers' clock leaves: the top's ECO gives a leaf over 50 ps of
+slew at SS the next stronger buffer, and splits one already on the
+strongest, to keep sign-off's 60 ps at TT.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -27,3 +27,11 @@ slice_route_second,route,0.144,0.000,0.011,,0,
 slice_route_second,final,0.144,0.000,0.011,,0,3063
 slice_route_second,signoff,0.178,0.000,0.010,,0,3063
 slice_signoff_second,signoff,0.178,0.000,0.010,,0,3063
+slice_hold_budgets,final,0.149,0.000,0.010,,0,2982
+slice_hold_budgets,signoff,0.177,0.000,0.009,,0,2982
+top_route_fourth,groute,,,,0,,
+top_route_fourth,eco,0.011,0.000,0.007,,0,3093
+top_route_fourth,signoff,0.016,0.000,0.005,,0,3093
+final_layout_first,slice_final,0.006,0.000,0.011,,0,3139
+final_layout_first,slice_signoff,0.021,0.000,0.010,,0,3139
+final_layout_first,top_eco,0.023,0.000,0.013,,0,
