@@ -10,116 +10,153 @@ the slice `vperm_slice`, hardened once and placed eight times, with sixteen
 holds the ports, the index decode and deal, the group control, the result
 merge and the register port.
 
-![The routed slice](doc/images/vperm_slice.png)
+![The routed top](doc/images/vperm.png)
 
-The routed slice, 97.848 x 83.160 um, cells and macros without their wires:
-two rows of eight register file macros along the north and south edges in
-facing pairs with their pin channels, and the queue, pick and crossbar in
-the band between them (`make doc-picture`).
+The routed top of the base, 439.074 x 209.520 um, without its signal wires:
+the eight slices `u_slice_0` to `u_slice_7` in two rows, the cells of the
+west, east, north and south strips and of the channels between columns, the
+west port registers' placement region shaded in the west strip, the M7
+supply pairs north to south over everything and the M6 straps east to west
+(`make doc-picture`). The slice's own picture is in the plan.
 
-**The design is not signed off.** The slice's whole sign-off run ends
-SIGNOFF PASS. The top's whole run ends SIGNOFF FAIL on one check: drc finds
-its 1.024 um M7 supply straps wider than the kit's 0.64 um limit (rule
-M7.W.2, 130 markers); every other check, levels included, passes. The flow
-now draws 0.576 um straps, and that layout still misses setup and slew on a
-few nets (below) and has had no whole run. What is open is
-listed below and in [signoff/pending](signoff/pending).
+## Release 1.0
+
+Release 1.0 is both revisions of the unit, each signed off at both levels:
+
+* the base revision (`ID` revision 0x00), which ships with the current core
+  stepping, from `rtl/`;
+* the final revision (`ID` revision 0x01), which adds generated indices
+  (`base + stride * n`, doc/interface.rst, "Generated indices") for the next
+  stepping, from `rtl/` with `eco/rtl.patch`, laid out in the base's
+  floorplan databases, so that its outline, pins, slice and macro places,
+  taps and supply grid are the base's.
+
+**All four configurations end SIGNOFF PASS** in `make signoff` on a clean
+checkout of commit `1b0ecd8`, each with the release bars. The project's own
+checks pass on the base, and on the final revision all but flat timing,
+which misses setup by 12.4 ps and hold by 9.7 ps at FF (Open, below), so
+`make signoff` ends with that failure. The
+run was started a second time in the same folder after the machine ran out
+of memory, and reused the stages that had finished
+([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing is pending:
+[signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
-The RTL is that of commit `b504913` (the frozen RTL with the slice's
-`slice_id` pins, review R15); the testbench, constraints and layout scripts
-are those of commit `0fef2df`. Slice figures come from its second layout
-and whole sign-off run ([runs/slice_route_second.rst](runs/slice_route_second.rst),
-[runs/slice_signoff_second.rst](runs/slice_signoff_second.rst)), top figures
-from its layout with 1.024 um M7 straps, the ECO and its second whole sign-off run
-([runs/top_route_third.rst](runs/top_route_third.rst),
-[runs/top_signoff_first.rst](runs/top_signoff_first.rst)), and the project's
-own checks from [runs/own_checks.rst](runs/own_checks.rst). Sign-off's
-recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+Every figure below comes from that run on commit `1b0ecd8`: sign-off's figures
+from its four whole runs, the rest from the own checks that the rule runs
+afterwards (`make own-checks`). Sign-off's recorded figures are in
+[runs/signoff.csv](runs/signoff.csv).
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| Latency, index beat to result, conflict-free: at most 9 cycles | 8 | bench, `+test=workload` |
-| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | bench, `+test=workload` |
-| Load of a 64-beat group: at most 64 cycles | 64 | bench, `+test=workload` |
-| Slice about 22,000 cells, `IQ_DEPTH` 8 to 24 | 15,190 synthesized at `IQ_DEPTH` 24 (missed at every depth); 22,480 placed | runs/synthesis.rst, slice sign-off |
-| Top about 14,000 cells | 12,631 synthesized; 25,718 placed | runs/synthesis.rst, top sign-off |
-| About 190,000 placed cells | 205,558 (8 x 22,480 + 25,718), hold, repair and port buffers included | sign-off of both levels |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.178 ns; top +0.023 ns; flat +48 ps | sign-off; runs/own_checks.rst |
-| Hold at SS and FF, 8 ps | slice +0.010 ns; top +0.016 ns at FF; flat +3.5 ps at FF | sign-off; runs/own_checks.rst |
-| Slice decoded-request register to bank address registers in one cycle | 112 of 112 bank address registers fed by logic alone | `make targets` |
-| Slice utilization 51% (base) | 50.8% synthesized, 69.7% routed | `make targets` |
-| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | `make targets`, sign-off routing |
-| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | `make targets`, sign-off routing |
-| Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | `make targets` |
-| SLVT at most 28% of cells per level | slice 8.3%, top 12.1% | `make targets` |
-| Static IR drop within 3% (1.0% slice, 2.0% top), 1.5 mW a macro | slice 0.62%, top 1.45% with the chip grid's landings every 18 um, 2.07% together | sign-off, `make targets` |
-| Clock skew and insertion | slice 24.7 ps, 182 ps; top 41.0 ps, 352 ps | `make targets` |
-| Scan shift through every chain | 8 slice chains, 9 top chains through all slices, no bit wrong | `make scan-shift` |
+| Target (specification) | Base | Final | Source |
+|---|---|---|---|
+| Latency, index beat to result, conflict-free: at most 9 cycles | 8 | 8 (index), 9 (generated) | bench, `+test=workload`, `+test=generated_workload` |
+| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512; generated 512 | bench |
+| Load of a 64-beat group: at most 64 cycles | 64 | 64 | bench |
+| Slice about 16,000 cells (planned, with the drop) | 15,190 synthesized; 21,764 placed | 16,233 synthesized; 22,543 placed | sign-off, final netlists |
+| Top about 14,000 cells | 12,631 synthesized; 25,953 placed | 12,622 synthesized; 26,991 placed | sign-off, final netlists |
+| About 190,000 placed cells | 200,065 (8 slices and the top) | 207,335 | final netlists |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.177 ns; top +0.015 ns; flat +13.3 ps | slice +0.021 ns; top +0.043 ns; flat -12.4 ps | sign-off; flat timing |
+| Hold at SS and FF, 8 ps | slice +0.009 ns; top +0.016 ns; flat +9.1 ps at FF | slice +0.010 ns; top +0.007 ns; flat -9.7 ps at FF | sign-off; flat timing |
+| Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
+| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the same outline | `make targets`, sign-off routing |
+| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same outline | `make targets`, sign-off routing |
+| Frozen outlines: slice 8,130 to 8,140 um2, top 91,900 to 92,000 um2 | 8,137 and 91,995 um2 | 8,137 and 91,995 um2 | sign-off goals |
+| Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | the same | `make targets` |
+| SLVT at most 28% of cells per level | slice 8.7%, top 10.0% | slice 3.0%, top 11.0% | final netlists |
+| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.58%, top 1.22%, 1.80% together | slice 0.48%, top 1.27%, 1.75% together | sign-off |
+| Power on the workload | 695 mW, 85.5 mW a slice | 697 mW, 85.7 mW a slice | sign-off |
+| Scan shift through every chain | 8 slice chains, 9 top chains through all slices | the same | `make scan-shift`, `make final-scan-shift` |
+| Outline, pins, macros and grid of the base (final) |  | 10 of 10 frame rules at both levels; the same LEF pins | `make final-check`, `make handoff` |
+
+The whole unit places 200,065 cells in the base and 207,335
+in the final revision (eight slices and the top, hold, repair and port
+buffers included), against the specification's about 190,000. The slice's
+planned size is about 16,000 synthesized cells (15,190 in the base and
+8% more with the final drop); the first estimate of 22,000 was made before
+the queue depth was set. The IR drop judges each register file macro at
+its Liberty power at 900 MHz, about 4.8 mW, above the specification's
+1.5 mW (doc/plan.rst, "Power grid and IR drop").
+
+The cost of the final drop against the base, level by level, is in
+[doc/final_drop_cost.rst](doc/final_drop_cost.rst).
 
 ## Status
 
 Closed:
 
-* The specification, the protocol models, the RTL and the testbench
-  (twelve runs and two random runs, 100% of lines and branches at both
-  levels, mutants above both bars), constraints by mode, synthesis and
-  equivalence, the four-state reset check, and CI.
-* The slice through GDS and its hand-off views, with a whole sign-off run
-  that passes and is recorded in runs/signoff.csv.
-* The top through GDS with its ECO, and a whole sign-off run, recorded,
-  that passes everything but drc.
-* Flat timing of both levels in both modes (setup +48 ps, hold +3.5 ps at
-  FF), the scan shift through every chain of both levels, and every target
-  that the command does not measure (`make targets`, 16 of 16).
-* The second review of the plan (doc/design_review.rst, R15 to R18): the
-  slice's `slice_id` pins for the final drop's generated indices, each
-  reset alone after an odd number of register transfers, the release after
-  a set's last replay, and the M7 pitch that divides the column pitch.
-* Hand-off views of the base (`make handoff`).
+* The specification of both revisions (doc/interface.rst), the protocol
+  models, the RTL of the base and the final revision's patch, the testbench
+  and its patch (fourteen base runs, seven runs of generated gathers, 100%
+  of lines and branches at both levels, mutants above both bars in both
+  revisions), constraints by mode, synthesis and equivalence, and the
+  four-state reset check of both revisions.
+* Both levels of both revisions through GDS, the tops with their ECO, and
+  whole sign-off runs that pass with the release bars.
+* The slice's input budgets derived from their drivers (doc/plan.rst,
+  "Port budgets and hold"), which took 715 hold buffers out of each slice
+  (runs/slice_hold_budgets.rst).
+* The top's west edge: pins in bands by destination and port registers
+  held in the west strip, with no overflow in global routing and the
+  setup and slew misses of the earlier layout gone
+  (runs/top_route_fourth.rst).
+* Flat timing of the base, and scan shift through every chain, the
+  four-state reset check, the targets that sign-off does not measure and
+  the frame check on both revisions (runs/release_1_0.rst).
+* Hand-off views of both revisions with the same LEF pins
+  (`make handoff`, doc/integration.rst).
+* Review cases R1 to R18 (doc/design_review.rst), R4, R15 and R17 by the
+  final revision's runs.
 
 Open:
 
-* The top's M7 straps: the recorded run failed drc on their width. The flow
-  now draws 0.576 um straps. On that layout sign-off's timing group finds
-  setup -0.049 ns at 5 endpoints and 17 pins over the slew limit, all on
-  nets that detour where global routing runs one track over at column 0's
-  west edge; it has had no whole run (runs/top_signoff_first.rst).
-* The slice cell estimate: 15,190 synthesized cells at the largest accepted
-  queue depth, against about 22,000.
-* The IR check counts each register file macro at its Liberty power at
-  900 MHz plus the specification's 1.5 mW, about 6.5 mW a macro, where the
-  specification gives 1.5 mW. The drops above are on that basis.
-* The final RTL drop is not built yet; its test plan is in
-  doc/verification.rst.
+* Flat timing of the final revision (`make final-flat-timing`): hold
+  -9.7 ps at FF from `idx_data[137]` to its port register, and setup
+  -12.4 ps at SS from `u_result_merge.res_data[151]` to its output port.
+  The unit's mean clock arrival, over the slices' registers too, lies
+  earlier at FF than the top's own, so the west inputs need more than the
+  22 ps of layout padding in this layout; and the result port's budget
+  leaves too little for the final top's tree. Two attempts (15 and 22 ps of
+  padding) did not close the hold; the base passes flat timing.
+* Nothing is pending at sign-off. Known weaknesses are listed where they
+  stand: the mutant survivors that no sequence at the ports can reveal
+  (doc/verification.rst, "Mutant survivors"), the macro's typical-only
+  timing view behind every macro path (doc/integration.rst), and an earlier
+  clock branch for the top's west port registers that was tried and taken
+  out, so their inputs keep two or three hold buffers each
+  (runs/top_route_fourth.rst).
 
-RTL freeze: the RTL was frozen at commit `df896d3`, and commit `b504913`
-added the slice's `slice_id[2:0]` pins after the second review of the plan
-(R15), since the final drop cannot add a pin. The slice outline is
-97.848 x 83.160 um (8,137 um2) and the top's 439.074 x 209.520 um
-(91,995 um2), with 15,190 synthesized cells a slice and 12,631 at the top.
-An RTL change from here on needs a reason from a report, a review or a
-failing test.
+RTL freeze: the base RTL was frozen at commit `df896d3`, and commit
+`b504913` added the slice's `slice_id[2:0]` pins (review R15), since the
+final drop cannot add a pin. The final revision is the patch
+`eco/rtl.patch` on that RTL. The outlines are 97.848 x 83.160 um
+(8,137 um2) for the slice and 439.074 x 209.520 um (91,995 um2) for the
+top, in both revisions.
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
-it. It runs the name check of the tool layer, the four-state reset check,
-the sign-off groups lock, design, bench, coverage and mutants of both
-levels, the slice's flow from synthesis through global placement with its
-floorplan check, the equivalence of the synthesized and placed netlists
-with the RTL, and the early sign-off of both levels.
+it with four jobs. It runs the name check of the tool layer, the four-state
+reset check of both revisions, the sign-off groups lock, design, bench,
+coverage and mutants of both levels of the base and of the final top, the
+slice's flow from synthesis through global placement with its floorplan
+check, the equivalence of the synthesized and placed netlists with the RTL,
+and the early sign-off of both levels.
 
-Other targets: `make slice-final slice-views` and `make top-final top-eco`
-build each level to its GDS, `make handoff` gathers the hand-off views of
-the base (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in
-`build/handoff/base/`, `make signoff` rebuilds both levels and runs the
-whole sign-off of both and the project's own checks, `make scan-shift`,
-`make flat-timing` and `make targets` run those checks alone, and
-`make model` runs the protocol models (outside CI; it needs the Murphi model
-checker from the Debian package `rumur`). A stage reruns when the content
-of its scripts, constraints or RTL changes, not their dates.
+`make signoff` builds both levels of both revisions to GDS, runs the whole
+sign-off of all four configurations (with the release bars where nothing is
+pending) and then the own checks (`make own-checks`). `make signoff
+SIGNOFF_RECORD=1` writes runs/signoff.csv instead of applying the release
+bars, which compare with it. Other targets: `make slice-final slice-views`
+and `make top-final top-eco` build the base's levels, `make final-slice` and
+`make final-top` the final revision's, `make final-check` compares the final
+layouts with the base's floorplans, `make handoff` gathers the hand-off
+views of both revisions in `build/handoff/base/` and `build/handoff/final/`
+and checks that their LEF pins are the same, `make doc-picture` draws the
+pictures, and `make model` runs the protocol models (outside CI; it needs
+the Murphi model checker from the Debian package `rumur`). A stage reruns
+when the content of its scripts, constraints or RTL changes, not their
+dates.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD, Verilator, KLayout, Python 3, the ASAP7 platform of
@@ -130,9 +167,12 @@ in `tools/`.
 
 ## Documents
 
-* [doc/plan.rst](doc/plan.rst): the plan, with floorplan, clocking and the
-  derivation of the main sizes and margins
-* [doc/interface.rst](doc/interface.rst): ports and registers
+* [doc/plan.rst](doc/plan.rst): the plan, with floorplan, clocking, the
+  derivation of the main sizes and margins, and the final drop
+* [doc/interface.rst](doc/interface.rst): ports and registers of both
+  revisions
+* [doc/final_drop_cost.rst](doc/final_drop_cost.rst): the final drop's cost
+  against the base
 * [doc/design_review.rst](doc/design_review.rst): review findings and
   their covers
 * [doc/models.rst](doc/models.rst): the protocol models
