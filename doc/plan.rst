@@ -385,6 +385,23 @@ driven by a buffer of their own at the level of the leaf buffers
 so the top's tree keeps the slice pins of one row within 20 ps of each
 other, and hold on the hop is repaired inside the slice.
 
+The top's tree reaches each slice ``clk`` pin the slice's insertion delay
+ahead of the top's registers. It reads that delay from the slow view's
+``max_clock_tree_path``, which is the slice's latest register, while the
+port budgets and flat timing count from the mean over all registers. In the
+views of commit ``1b0ecd8`` the two lay 38 ps apart at SS in the base (202
+against 164 ps from the ``clk`` pin) and 44 ps in the final revision, and a
+tree balanced to the view clocked the slices' registers 24 ps (base) and
+38 ps (final) ahead of the top's at SS, 15 and 28 ps at FF. The unit's mean
+arrival then lay that much before the top's own, so flat timing of the final
+revision missed hold at the west inputs by 9.7 ps and setup at the result
+port by 12.4 ps. The slice's views now carry its registers' mean arrival at
+SS (``vperm_slice_slow.arrival``, written by
+``flow/vperm_slice/arrival.tcl`` from the slow view's extraction), and the
+top's clock stage gives the tree a copy of the slow view whose
+``max_clock_tree_path`` starts at that mean. The top's timing checks read
+the view's arcs, which the copy leaves as they are.
+
 The register port crosses between the clocks as toggles through two-flop
 synchronizers (``vperm_sync``). The address and data that a toggle qualifies
 are held stable until it is seen, so those paths are bounded to one ``clk``
@@ -758,10 +775,12 @@ FF, where they stayed about 20 ps late, since each leaf moved up loads the
 net above it, and the buffers stayed (runs/top_route_fourth.rst).
 
 Flat timing counts the west inputs from the mean arrival over the whole
-unit, the slices' registers included, which at FF lies earlier than the
-top's own mean. With the budget alone flat hold missed by 8 ps on these
-inputs, so the layout mode of the top's constraints pads them 22 ps beyond
-it. The padding costs the input paths' setup, since the hold buffers stand
+unit, the slices' registers included. While the top's tree was balanced to
+the slices' latest registers (Clocks, resets and modes), that mean lay
+earlier at FF than the top's own: with the budget alone flat hold missed by
+8 ps on these inputs, so the layout mode of the top's constraints pads them
+22 ps beyond it, and keeps that padding with the tree balanced to the
+slices' mean. The padding costs the input paths' setup, since the hold buffers stand
 behind the port registers' enable muxes, and the port registers standing
 beside their pins (Top, below) leave room for it. The buffers also crowd
 the port registers' clock leaves: the top's ECO gives a leaf over 50 ps of

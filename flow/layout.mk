@@ -86,7 +86,7 @@ SLICE_CORNERS := slow:SS typical:TT fast:FF
 SLICE_VIEWS := $(SLICE_VIEWS_DIR)/vperm_slice.lef \
 	$(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS_DIR)/vperm_slice_$(firstword $(subst :, ,$(corner))).lib)
 
-slice-views: $(SLICE_VIEWS)
+slice-views: $(SLICE_VIEWS) $(SLICE_VIEWS_DIR)/vperm_slice_slow.arrival
 
 $(SLICE_VIEWS_DIR)/vperm_slice.lef: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_slice.odb $(call content,$(SLICE_SETUP)) \
 		$(call content,flow/vperm_slice/views.tcl)
@@ -96,6 +96,10 @@ $(SLICE_VIEWS_DIR)/vperm_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE)/vperm_s
 		$(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/views.tcl)
 	$(call slice_layout,flow/vperm_slice/views.tcl,$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 		CORNER=$(lastword $(subst :, ,$(filter $*:%,$(SLICE_CORNERS)))))
+
+# The registers' mean clock arrival at SS, which the top's tree balances to.
+$(SLICE_VIEWS_DIR)/vperm_slice_slow.arrival: $(SLICE_VIEWS_DIR)/vperm_slice_slow.lib $(call content,flow/vperm_slice/arrival.tcl)
+	$(call slice_layout,flow/vperm_slice/arrival.tcl,arrival,VIEW_STAGE=$(SLICE_VIEW_STAGE) CORNER=SS)
 
 slice-check: $(SLICE_PLACE)
 	python3 scripts/check_floorplan.py --build $(SLICE_BUILD) --netlist $(SLICE_NETLIST)

@@ -53,7 +53,8 @@ $(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(cal
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/place.tcl,place)
 
-$(TOP_CLOCK): $(TOP_PLACE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/clock.tcl)
+$(TOP_CLOCK): $(TOP_PLACE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(TOP_SLICE_VIEWS)/vperm_slice_slow.arrival \
+		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/clock.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/clock.tcl,clock)
 

@@ -2,15 +2,73 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-open_stage place repair
 set reports [stage_dir clock]
 file mkdir $reports
+
+# The slices' clk pins are sinks with the insertion delay of the slow view
+# that the session links (max_clock_tree_path), so the tree reaches them that
+# much ahead of the top's registers. That table holds the slice's latest
+# register; port budgets and flat timing take the mean over all registers.
+# The tree therefore reads a copy of the slow view whose max_clock_tree_path
+# tables are moved so that their first entry is the slice's mean arrival at
+# SS (views/vperm_slice_slow.arrival). Only the tree builder reads that
+# table; the top's timing checks use the view's arcs, which the copy keeps.
+proc slice_clock_view {source arrival_file target} {
+  set handle [open $arrival_file]
+  set fields [split [string trim [read $handle]]]
+  close $handle
+  if {[llength $fields] != 3 || [lindex $fields 0] ne "clk" || ![string is double -strict [lindex $fields 1]]} {
+    error "clock.tcl: unreadable arrival file $arrival_file: $fields"
+  }
+  set mean [lindex $fields 1]
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  # the one max_clock_tree_path group: its rise table, then its fall table
+  set at [string first "timing_type : max_clock_tree_path;" $text]
+  if {$at < 0 || [string first "timing_type : max_clock_tree_path;" $text [expr {$at + 1}]] >= 0} {
+    error "clock.tcl: $source has no single max_clock_tree_path group"
+  }
+  set spans {}
+  foreach table {cell_rise cell_fall} {
+    if {![regexp -start $at -indices "$table\\(\\w+\\)\[^v\]*values\\(\"(\[^\"\]*)\"\\)" $text -> span]} {
+      error "clock.tcl: no $table table in the max_clock_tree_path group of $source"
+    }
+    lappend spans $span
+  }
+  lassign $spans rise fall
+  set rise_values [split [string range $text {*}$rise] ,]
+  set shift [expr {$mean - [lindex $rise_values 0]}]
+  foreach span [list $fall $rise] {
+    set moved [lmap value [split [string range $text {*}$span] ,] { format %.3f [expr {$value + $shift}] }]
+    set text [string replace $text {*}$span [join $moved ,]]
+  }
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+  puts [format "slice clock tree path: %.3f ps, moved by %.3f ps to the mean arrival" [lindex $rise_values 0] $shift]
+  return $shift
+}
+set clock_view $reports/${slice_master}_slow_clock.lib
+set clock_shift [slice_clock_view $slice_views/${slice_master}_slow.lib \
+  $slice_views/${slice_master}_slow.arrival $clock_view]
+
+# The session of open_stage place repair, with that copy as the slow view.
+read_repair_libraries {}
+read_liberty -corner slow $clock_view
+read_liberty -corner fast $slice_views/${slice_master}_fast.lib
+load_stage place
+read_sdc $sdc_file
+read_wire_values
+set_kit_dont_use
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+if {[info exists ::env(TOOL_SETTINGS)]} {
+  source $::env(TOOL_SETTINGS)
+}
 set block [ord::get_db_block]
 
-# The slices' clk pins are sinks with the insertion delay of their views
-# (max_clock_tree_path), so the tree reaches them that much ahead of the
-# top's registers. The tree runs on M5 and above, whose resistance is well
-# under the kit's clock estimate.
+# The tree runs on M5 and above, whose resistance is well under the kit's
+# clock estimate.
 set_wire_rc -clock -layer M5
 set clock_skew_limit 30
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
