@@ -77,9 +77,17 @@ foreach net [$block getNets] {
   }
 }
 
-# A leaf already on the strongest buffer is split in two: a copy of its
-# buffer on the same input net takes the registers east of the leaf's
-# middle, and stands at their centre.
+# A leaf already on the strongest buffer is split in two across the longer
+# side of its registers' bounding box: the buffer keeps the half on its own
+# side of the middle, and a copy of it on the same input net takes the
+# other half and stands at their centre. The buffer itself stays where the
+# tree put it, so its registers' clock only gets earlier by the lighter
+# load. The west strip is tall and narrow: one leaf there held 33 registers
+# over 42 um in y and 6 um in x, with its buffer 31 um south of them, and
+# split east and west the half that it kept still spanned the 42 um (66 ps
+# of slew at TT). Moving the buffers to their registers instead moved some
+# by over 80 um, and the latency that this changed cost 94 ps of setup after
+# the hold repair.
 set split 0
 foreach entry $split_leaves {
   lassign $entry net driver
@@ -90,8 +98,18 @@ foreach entry $split_leaves {
       lappend sinks [list $x $y $iterm]
     }
   }
-  set sinks [lsort -integer -index 0 $sinks]
-  set moved_sinks [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$height > $width ? 1 : 0}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set middle [lindex $sinks $half $axis]
+  set driver_at [lindex [$driver getLocation] $axis]
+  set moved_sinks [expr {$driver_at < $middle ? $high : $low}]
   set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
   set copy_net [odb::dbNet_create $block [$net getName]_split]
   $copy_net setSigType CLOCK
