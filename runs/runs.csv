@@ -35,3 +35,13 @@ top_route_fourth,signoff,0.016,0.000,0.005,,0,3093
 final_layout_first,slice_final,0.006,0.000,0.011,,0,3139
 final_layout_first,slice_signoff,0.021,0.000,0.010,,0,3139
 final_layout_first,top_eco,0.023,0.000,0.013,,0,
+top_clock_mean_arrival,top_clock,-0.051,-0.194,-0.067,,,
+top_clock_mean_arrival,top_groute,-0.057,-1.116,-0.004,0,,
+top_clock_mean_arrival,top_route,0.001,0.000,0.010,,0,
+top_clock_mean_arrival,top_eco,0.017,0.000,0.010,,0,
+top_clock_mean_arrival,top_signoff,0.032,0.000,0.011,,0,3313
+top_clock_mean_arrival,final_top_clock,-0.085,-0.309,0.010,,,
+top_clock_mean_arrival,final_top_groute,-0.091,-1.256,0.011,0,,
+top_clock_mean_arrival,final_top_route,-0.019,-0.035,0.007,,0,
+top_clock_mean_arrival,final_top_eco,0.015,0.000,0.012,,0,
+top_clock_mean_arrival,final_top_signoff,0.015,0.000,0.013,,0,3325

@@ -4,19 +4,19 @@ vperm,bench_equal_length_bits_per_cycle,485
 vperm,bench_latency_cycles,8
 vperm,bench_load_cycles,64
 vperm,bench_result_bits_per_cycle,512
-vperm,cell_area_um2,3184.17
+vperm,cell_area_um2,3312.59
 vperm,core_area_um2,91994.8
 vperm,die_area_um2,91994.8
 vperm,excepted_endpoints,812
 vperm,exceptions,10
-vperm,hold_slack_ns,0.015842
+vperm,hold_slack_ns,0.010593
 vperm,max_delays_ns,1
 vperm,period_ns,1.111
-vperm,power_mw,694.991
-vperm,setup_slack_ns,0.012695
+vperm,power_mw,695.163
+vperm,setup_slack_ns,0.032397
 vperm,synth_cells,12631
 vperm,timed_endpoints,25036
-vperm,wire_length_um,467899
+vperm,wire_length_um,473249
 vperm_final,bench_boundary_latency_cycles,8
 vperm_final,bench_equal_length_bits_per_cycle,485
 vperm_final,bench_generated_gather_bits_per_cycle,512
@@ -25,19 +25,19 @@ vperm_final,bench_generated_result_bits_per_cycle,512
 vperm_final,bench_latency_cycles,8
 vperm_final,bench_load_cycles,64
 vperm_final,bench_result_bits_per_cycle,512
-vperm_final,cell_area_um2,3295.4
+vperm_final,cell_area_um2,3324.66
 vperm_final,core_area_um2,91994.8
 vperm_final,die_area_um2,91994.8
 vperm_final,excepted_endpoints,812
 vperm_final,exceptions,10
-vperm_final,hold_slack_ns,0.015735
+vperm_final,hold_slack_ns,0.012837
 vperm_final,max_delays_ns,1
 vperm_final,period_ns,1.111
-vperm_final,power_mw,696.977
-vperm_final,setup_slack_ns,0.031888
+vperm_final,power_mw,697.105
+vperm_final,setup_slack_ns,0.014827
 vperm_final,synth_cells,12622
 vperm_final,timed_endpoints,25060
-vperm_final,wire_length_um,467013
+vperm_final,wire_length_um,471482
 vperm_slice,bench_boundary_latency_cycles,8
 vperm_slice,bench_equal_length_bits_per_cycle,485
 vperm_slice,bench_latency_cycles,8
