@@ -4,12 +4,13 @@
 CHECKS_DIR := $(BUILD_DIR)/own-checks
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 FLAT_TIMING ?= tools/flat_timing.sh
+FLAT_ARRIVAL ?= tools/flat_arrival.sh
 
 latest_netlist = $(firstword $(wildcard $(foreach stage,eco final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
 SCAN_SLICE_NETLIST ?= $(call latest_netlist,vperm_slice)
 SCAN_TOP_NETLIST ?= $(call latest_netlist,vperm)
 
-.PHONY: scan-shift flat-timing targets
+.PHONY: scan-shift flat-timing flat-arrival targets
 
 # scan shift through every chain, the slice alone and the top with its slices
 scan-shift:
@@ -36,6 +37,19 @@ flat-timing:
 		status=$$?; sed -n '/^check /,/^drivers without/p' $(CHECKS_DIR)/flat_$$mode.log; grep '^FLAT' $(CHECKS_DIR)/flat_$$mode.log || tail -5 $(CHECKS_DIR)/flat_$$mode.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
+
+# mean clock arrival by register group, flat, with and without port drivers
+# (not a check; it informs the tree's balance)
+flat-arrival:
+	mkdir -p $(CHECKS_DIR)
+	for drivers in 1 0; do \
+		MODE=func PORT_DRIVERS=$$drivers OUT_DIR=$(abspath $(CHECKS_DIR))/flat THREADS=4 \
+		TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
+		TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_PARASITICS))/SS.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_PARASITICS))/FF.spef \
+		SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_PARASITICS))/SS.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_PARASITICS))/FF.spef \
+		$(FLAT_ARRIVAL) > $(CHECKS_DIR)/flat_arrival_$$drivers.log 2>&1 || { tail -5 $(CHECKS_DIR)/flat_arrival_$$drivers.log; exit 1; }; \
+		echo "port drivers: $$drivers"; grep '^ARRIVAL' $(CHECKS_DIR)/flat_arrival_$$drivers.log || exit 1; \
+	done
 
 # targets that the sign-off command does not measure
 targets:
