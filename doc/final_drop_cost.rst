@@ -10,7 +10,7 @@ same frame, the final revision's floorplans copied from the base's, so the
 difference below is the logic's alone.
 
 Every figure comes from the release run on a clean checkout of commit
-``1b0ecd8`` (runs/release_1_0.rst): sign-off's whole runs of the four
+``29037da`` (runs/release_1_0.rst): sign-off's whole runs of the four
 configurations (``vperm_slice``, ``vperm``, ``vperm_slice_final``,
 ``vperm_final``), flat timing (``make flat-timing``, ``make
 final-flat-timing``) and the targets script (``make targets``, ``make
@@ -33,14 +33,14 @@ power on the workload                 85.5 mW            85.7 mW
 Top                                     base                final
 ======================================  ==================  ==================
 synthesized cells (sign-off)            12,631              12,622
-placed cells, fill and taps left out    25,953              26,991
-cell area, routed                       3,188 um2           3,316 um2
-Vt mix SLVT / LVT / RVT                 10.0 / 2.7 / 87.3%  11.0 / 3.0 / 86.0%
-setup slack at SS                       +0.015 ns           +0.043 ns
-hold slack                              +0.016 ns           +0.007 ns
-flat setup at SS                        +13.3 ps            -12.4 ps
-flat hold at SS / FF                    +30.3 / +9.1 ps     +15.2 / -9.7 ps
-power on the workload, slices included  695.1 mW            697.1 mW
+placed cells, fill and taps left out    27,551              27,214
+cell area, routed                       3,313 um2           3,325 um2
+Vt mix SLVT / LVT / RVT                 10.8 / 6.9 / 82.3%  10.7 / 3.9 / 85.4%
+setup slack at SS                       +0.032 ns           +0.015 ns
+hold slack                              +0.011 ns           +0.013 ns
+flat setup at SS                        +12.7 ps            +7.3 ps
+flat hold at SS / FF                    +30.3 / +9.1 ps     +37.1 / +10.0 ps
+power on the workload, slices included  695.2 mW            697.1 mW
 ======================================  ==================  ==================
 
 The slice pays for the drop in rows and in setup margin. Its synthesized

@@ -32,18 +32,14 @@ Release 1.0 is both revisions of the unit, each signed off at both levels:
   taps and supply grid are the base's.
 
 **All four configurations end SIGNOFF PASS** in `make signoff` on a clean
-checkout of commit `1b0ecd8`, each with the release bars. The project's own
-checks pass on the base, and on the final revision all but flat timing,
-which misses setup by 12.4 ps and hold by 9.7 ps at FF (Open, below), so
-`make signoff` ends with that failure. The
-run was started a second time in the same folder after the machine ran out
-of memory, and reused the stages that had finished
+checkout of commit `29037da`, each with the release bars, and the
+project's own checks pass on both revisions, flat timing included
 ([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing is pending:
 [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
-Every figure below comes from that run on commit `1b0ecd8`: sign-off's figures
+Every figure below comes from that run on commit `29037da`: sign-off's figures
 from its four whole runs, the rest from the own checks that the rule runs
 afterwards (`make own-checks`). Sign-off's recorded figures are in
 [runs/signoff.csv](runs/signoff.csv).
@@ -54,22 +50,22 @@ afterwards (`make own-checks`). Sign-off's recorded figures are in
 | Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512; generated 512 | bench |
 | Load of a 64-beat group: at most 64 cycles | 64 | 64 | bench |
 | Slice about 16,000 cells (planned, with the drop) | 15,190 synthesized; 21,764 placed | 16,233 synthesized; 22,543 placed | sign-off, final netlists |
-| Top about 14,000 cells | 12,631 synthesized; 25,953 placed | 12,622 synthesized; 26,991 placed | sign-off, final netlists |
-| About 190,000 placed cells | 200,065 (8 slices and the top) | 207,335 | final netlists |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.177 ns; top +0.015 ns; flat +13.3 ps | slice +0.021 ns; top +0.043 ns; flat -12.4 ps | sign-off; flat timing |
-| Hold at SS and FF, 8 ps | slice +0.009 ns; top +0.016 ns; flat +9.1 ps at FF | slice +0.010 ns; top +0.007 ns; flat -9.7 ps at FF | sign-off; flat timing |
+| Top about 14,000 cells | 12,631 synthesized; 27,551 placed | 12,622 synthesized; 27,214 placed | sign-off, final netlists |
+| About 190,000 placed cells | 201,663 (8 slices and the top) | 207,558 | final netlists |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.177 ns; top +0.032 ns; flat +12.7 ps | slice +0.021 ns; top +0.015 ns; flat +7.3 ps | sign-off; flat timing |
+| Hold at SS and FF, 8 ps | slice +0.009 ns; top +0.011 ns; flat +9.1 ps at FF | slice +0.010 ns; top +0.013 ns; flat +10.0 ps at FF | sign-off; flat timing |
 | Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
 | Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the same outline | `make targets`, sign-off routing |
 | Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same outline | `make targets`, sign-off routing |
 | Frozen outlines: slice 8,130 to 8,140 um2, top 91,900 to 92,000 um2 | 8,137 and 91,995 um2 | 8,137 and 91,995 um2 | sign-off goals |
 | Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | the same | `make targets` |
-| SLVT at most 28% of cells per level | slice 8.7%, top 10.0% | slice 3.0%, top 11.0% | final netlists |
-| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.58%, top 1.22%, 1.80% together | slice 0.48%, top 1.27%, 1.75% together | sign-off |
+| SLVT at most 28% of cells per level | slice 8.7%, top 10.8% | slice 3.0%, top 10.7% | final netlists |
+| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.58%, top 1.25%, 1.83% together | slice 0.48%, top 1.51%, 1.99% together | sign-off |
 | Power on the workload | 695 mW, 85.5 mW a slice | 697 mW, 85.7 mW a slice | sign-off |
 | Scan shift through every chain | 8 slice chains, 9 top chains through all slices | the same | `make scan-shift`, `make final-scan-shift` |
 | Outline, pins, macros and grid of the base (final) |  | 10 of 10 frame rules at both levels; the same LEF pins | `make final-check`, `make handoff` |
 
-The whole unit places 200,065 cells in the base and 207,335
+The whole unit places 201,663 cells in the base and 207,558
 in the final revision (eight slices and the top, hold, repair and port
 buffers included), against the specification's about 190,000. The slice's
 planned size is about 16,000 synthesized cells (15,190 in the base and
@@ -100,9 +96,12 @@ Closed:
   held in the west strip, with no overflow in global routing and the
   setup and slew misses of the earlier layout gone
   (runs/top_route_fourth.rst).
-* Flat timing of the base, and scan shift through every chain, the
-  four-state reset check, the targets that sign-off does not measure and
-  the frame check on both revisions (runs/release_1_0.rst).
+* The top's clock tree balanced to the slices' mean register arrival
+  rather than their latest register, which closed flat timing of the final
+  revision (runs/top_clock_mean_arrival.rst).
+* Flat timing, scan shift through every chain, the four-state reset check,
+  the targets that sign-off does not measure and the frame check on both
+  revisions (runs/release_1_0.rst).
 * Hand-off views of both revisions with the same LEF pins
   (`make handoff`, doc/integration.rst).
 * Review cases R1 to R18 (doc/design_review.rst), R4, R15 and R17 by the
@@ -110,21 +109,16 @@ Closed:
 
 Open:
 
-* Flat timing of the final revision (`make final-flat-timing`): hold
-  -9.7 ps at FF from `idx_data[137]` to its port register, and setup
-  -12.4 ps at SS from `u_result_merge.res_data[151]` to its output port.
-  The unit's mean clock arrival, over the slices' registers too, lies
-  earlier at FF than the top's own, so the west inputs need more than the
-  22 ps of layout padding in this layout; and the result port's budget
-  leaves too little for the final top's tree. Two attempts (15 and 22 ps of
-  padding) did not close the hold; the base passes flat timing.
 * Nothing is pending at sign-off. Known weaknesses are listed where they
   stand: the mutant survivors that no sequence at the ports can reveal
   (doc/verification.rst, "Mutant survivors"), the macro's typical-only
   timing view behind every macro path (doc/integration.rst), and an earlier
   clock branch for the top's west port registers that was tried and taken
   out, so their inputs keep two or three hold buffers each
-  (runs/top_route_fourth.rst).
+  (runs/top_route_fourth.rst), and the leaf buffers of those registers,
+  which the full west strip leaves up to 31 um from their registers, so
+  that the top's ECO splits the leaves over 50 ps of slew at SS
+  (runs/top_clock_mean_arrival.rst).
 
 RTL freeze: the base RTL was frozen at commit `df896d3`, and commit
 `b504913` added the slice's `slice_id[2:0]` pins (review R15), since the
@@ -152,7 +146,9 @@ and `make top-final top-eco` build the base's levels, `make final-slice` and
 `make final-top` the final revision's, `make final-check` compares the final
 layouts with the base's floorplans, `make handoff` gathers the hand-off
 views of both revisions in `build/handoff/base/` and `build/handoff/final/`
-and checks that their LEF pins are the same, `make doc-picture` draws the
+and checks that their LEF pins are the same, `make flat-arrival` and `make
+final-flat-arrival` print the mean clock arrival by register group (not a
+check), `make doc-picture` draws the
 pictures, and `make model` runs the protocol models (outside CI; it needs
 the Murphi model checker from the Debian package `rumur`). A stage reruns
 when the content of its scripts, constraints or RTL changes, not their
