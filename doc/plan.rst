@@ -768,8 +768,11 @@ mostly on the register file inputs, which need about 50 ps of hold
 (runs/slice_hold_budgets.rst).
 
 The top's west inputs keep the specification's minimum of 0 from the mean
-arrival. Their port registers are clocked about 30 ps after the mean, so
-each input takes two or three hold buffers. Moving the port registers'
+arrival. Their port registers were clocked about 30 ps after the top's
+mean in the layout of runs/top_route_fourth.rst, so each input takes two
+or three hold buffers; in the release run's base the index port registers
+are 1.7 ps after the top's mean and 12.9 ps ahead of the unit's at SS
+(``make flat-arrival``, runs/release_1_0.rst). Moving the port registers'
 leaf buffers up their branches brought them to the mean at SS but not at
 FF, where they stayed about 20 ps late, since each leaf moved up loads the
 net above it, and the buffers stayed (runs/top_route_fourth.rst).
