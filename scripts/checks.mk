@@ -55,3 +55,39 @@ flat-arrival:
 targets:
 	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(BUILD_DIR)/vperm \
 		--slice-report $(SIGNOFF_OUT)/vperm_slice/report.json --top-report $(SIGNOFF_OUT)/vperm/report.json
+
+# Cells put in for hold by path group, the west port registers' clock
+# leaves and the register files' clock against the registers' (not checks;
+# they measure where the hold padding goes). Each reads the latest layout
+# database of its level in the build folder.
+MEASURE_DIR ?= $(CHECKS_DIR)/measure
+MEASURE_SLICE_BUILD ?= $(BUILD_DIR)/vperm_slice
+MEASURE_TOP_BUILD ?= $(BUILD_DIR)/vperm
+MEASURE_SLICE_PARASITICS ?= $(SIGNOFF_OUT)/vperm_slice/parasitics
+
+.PHONY: hold-groups west-leaves macro-clock
+
+hold-groups:
+	mkdir -p $(MEASURE_DIR)
+	BUILD_DIR=$(abspath $(MEASURE_SLICE_BUILD)) LEVEL=vperm_slice STAGE=final OUT=$(abspath $(MEASURE_DIR))/hold_slice \
+		THREADS=4 $(PNR) scripts/hold_groups.tcl > $(MEASURE_DIR)/hold_slice.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_slice.log; exit 1; }
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views LEVEL=vperm STAGE=eco \
+		OUT=$(abspath $(MEASURE_DIR))/hold_top THREADS=4 $(PNR) scripts/hold_groups.tcl > $(MEASURE_DIR)/hold_top.log 2>&1 \
+		|| { tail -5 $(MEASURE_DIR)/hold_top.log; exit 1; }
+	cat $(MEASURE_DIR)/hold_slice/groups.txt $(MEASURE_DIR)/hold_top/groups.txt
+
+west-leaves:
+	mkdir -p $(MEASURE_DIR)
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views STAGE=eco \
+		OUT=$(abspath $(MEASURE_DIR))/west_leaves.txt $(PNR) scripts/west_leaves.tcl > $(MEASURE_DIR)/west_leaves.log 2>&1 \
+		|| { tail -5 $(MEASURE_DIR)/west_leaves.log; exit 1; }
+	tail -n 1 $(MEASURE_DIR)/west_leaves.txt
+
+macro-clock:
+	mkdir -p $(MEASURE_DIR)
+	for corner in FF SS; do \
+		BUILD_DIR=$(abspath $(MEASURE_SLICE_BUILD)) CORNER=$$corner STAGE=final \
+		SPEF=$(abspath $(MEASURE_SLICE_PARASITICS))/$$corner.spef $(PNR) scripts/macro_clock.tcl \
+		> $(MEASURE_DIR)/macro_clock_$$corner.log 2>&1 || { tail -5 $(MEASURE_DIR)/macro_clock_$$corner.log; exit 1; }; \
+		grep '^MACRO_CLOCK' $(MEASURE_DIR)/macro_clock_$$corner.log || exit 1; \
+	done
