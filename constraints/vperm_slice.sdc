@@ -58,11 +58,13 @@ set outside [at_mean_arrival clk]
 # source in, west, and out, east
 # A beat comes from the previous slice's write register (or the top's source
 # port register) across one channel, and goes straight into the next one.
-# Its earliest change is 35 ps after the mean arrival (plan, "Port budgets
-# and hold").
+# Its earliest change is 50 ps after the mean arrival (plan, "Port budgets
+# and hold"): at the top of release 1.0 these pins met the slices' hold
+# requirement by at least 35.5 ps at FF with a budget of 35 ps, so 15 ps
+# more leaves at least 20 ps there.
 set source_in [get_ports {src_in_valid src_in_last src_in_half src_in_beat* src_in_data*}]
 set_input_delay {*}$outside -max 250 $source_in
-set_input_delay {*}$outside -min 35 $source_in
+set_input_delay {*}$outside -min 50 $source_in
 set source_out [get_ports {src_out_valid src_out_last src_out_half src_out_beat* src_out_data*}]
 set_output_delay {*}$outside -max 250 $source_out
 set_output_delay {*}$outside -min 0 $source_out
@@ -70,10 +72,12 @@ set_output_delay {*}$outside -min 0 $source_out
 # deal, result and control, north
 # These come from or go to the top's registers in its west, east and south
 # strips, so 450 ps (40%) leaves the wire across the top.
-# Their earliest change is 20 ps after the mean arrival.
+# Their earliest change is 35 ps after the mean arrival: at the top of
+# release 1.0 they met the slices' hold requirement by at least 31.7 ps at
+# FF with a budget of 20 ps, so 15 ps more leaves at least 16 ps there.
 set north_in [get_ports {rst_n deal_valid deal_last deal_gen deal_half deal_sew* deal_element* deal_range* res_ready ctl_mode* slice_id*}]
 set_input_delay {*}$outside -max 450 $north_in
-set_input_delay {*}$outside -min 20 $north_in
+set_input_delay {*}$outside -min 35 $north_in
 set north_out [get_ports {deal_credit res_valid res_last res_data* ctl_replay ctl_release}]
 set_output_delay {*}$outside -max 450 $north_out
 set_output_delay {*}$outside -min 0 $north_out

@@ -45,7 +45,8 @@ $(SLICE_PLACE): $(SLICE_FLOORPLAN) $(call content,$(SLICE_SDC)) $(call content,$
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/place.tcl,place)
 
-$(SLICE_CLOCK): $(SLICE_PLACE) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/clock.tcl)
+$(SLICE_CLOCK): $(SLICE_PLACE) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/clock.tcl) \
+		$(call content,flow/scan/reorder.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/clock.tcl,clock)
 

@@ -51,10 +51,29 @@ while {[llength $queue]} {
 set leaves [dict keys $leaves]
 puts "clock leaves: [llength $leaves]"
 
-# Each macro gets a buffer of its own beside its clock pins, at the level of
-# the leaf buffers: its two pins load 50 fF, which on a leaf net slowed that
-# leaf's registers by up to 85 ps at the fast corner. The buffer hangs on
-# the net that feeds the leaf buffer nearest to the macro.
+
+# Each macro gets a buffer of its own beside its clock pins: its two pins
+# load 50 fF, which on a leaf net slowed that leaf's registers by up to 85 ps
+# at the fast corner.
+#
+# The buffer hangs two levels of the tree above the leaf buffer nearest to
+# the macro (scheduled skew). Every macro input comes straight from a
+# register, and the macro's typical view asks 50 ps of hold at every
+# corner, which at the leaves' level took about 1,400 hold buffers on the
+# register file inputs; its setup there has over 0.7 ns to spare at SS. Its
+# read data changes no earlier than about 196 ps after its clock. Two levels
+# up clock the macros about 40 ps earlier at FF than the leaves' level (plan,
+# "Register files' clock"), which takes that hold at its cause, gives the
+# read paths the same time, and costs the write and address paths as much.
+set macro_clock_levels 2
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set db [ord::get_db]
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
 foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
@@ -74,6 +93,13 @@ foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
     }
   }
   set feed [[[$best getInst] findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set driver [tree_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_${name}]
   set net [odb::dbNet_create $block clknet_${name}]
@@ -90,12 +116,23 @@ foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   set buffer_x [expr {$side < 0 ? [$box xMin] - 1000 - [$macro_buffer getWidth] : [$box xMax] + 1000}]
   $buffer setLocation $buffer_x [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "macro clock %s: buffer on %s, %.1f um from its leaf" [$inst getName] [$feed getName] \
-    [expr {$best_distance / 1000.0}]]
+  puts [format "macro clock %s: buffer on %s, %d levels above the leaf %.1f um away" [$inst getName] \
+    [$feed getName] $level [expr {$best_distance / 1000.0}]]
 }
 global_connect
 detailed_placement
+
+# The tree is evened out with the macros on it. With the macros clocked
+# early this changes about 50 of its cells, which raises the registers'
+# mean arrival by about 15 ps at SS and takes setup at the clock stage,
+# but left as built the tree's skew cost 140 (base) and 340 (final) more
+# hold buffers (runs/hold_recovery.rst).
 even_clock_tree $clock_skew_limit
+
+# Scan chains by clock leaf
+source $flow_dir/scan/reorder.tcl
+lassign [reorder_scan_by_leaf] runs hops before after
+puts "scan chains by leaf: $runs runs, $hops hops, $before across leaves before and $after after"
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
