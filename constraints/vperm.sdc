@@ -65,15 +65,13 @@ set west_in [get_ports {src_valid src_last src_data* idx_valid idx_last idx_sew*
 set_input_delay {*}$outside -max 400 $west_in
 set_input_delay {*}$outside -min 0 $west_in
 
-# The layout pads the west inputs 22 ps beyond the budget. Flat timing takes
-# the mean arrival over the whole unit, the slices' registers included,
-# which at FF lies earlier than the top's own mean: flat hold missed by 8 ps
-# on these inputs with the budget alone, and by 4 ps in the final revision
-# with 15 ps. More padding costs the input paths' setup, since the hold
-# buffers sit behind the enable muxes (0.2 ps short at 25 ps).
-if {$mode eq "layout"} {
-    set_input_delay {*}$outside -min -22 $west_in
-}
+# The layout times the west inputs with the budget alone. Flat timing counts
+# them from the mean arrival over the whole unit, slices included, which at
+# FF lay 1.7 ps (base) and 5.9 ps (final revision) after the top's own mean
+# in release 1.0 (plan, "Port budgets and hold"), so flat hold on these
+# inputs is no worse than the top's. An earlier layout padded them 22 ps
+# beyond the budget while the slices' registers were clocked ahead of the
+# top's at FF, which is no longer so.
 
 # The readies have no budget of their own. The read ports that take them are
 # adjacent, as for the inputs, so they get the same 400 ps.

@@ -54,7 +54,7 @@ $(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(cal
 	$(call top_layout,flow/vperm/place.tcl,place)
 
 $(TOP_CLOCK): $(TOP_PLACE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(TOP_SLICE_VIEWS)/vperm_slice_slow.arrival \
-		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/clock.tcl)
+		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/clock.tcl) $(call content,flow/scan/reorder.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/clock.tcl,clock)
 
