@@ -11,7 +11,7 @@ FINAL_TOP_BUILD := $(FINAL_DIR)/vperm
 
 .PHONY: final-src final-rtl final-synth final-synth-slice final-synth-top final-slice final-top \
 	final-top-views final-check signoff-final signoff-slice-final signoff-top-final final-xcheck final-scan-shift \
-	final-flat-timing final-flat-arrival final-targets final-hold-groups final-west-leaves final-macro-clock
+	final-flat-timing final-flat-arrival final-targets final-hold-groups final-west-leaves final-macro-clock final-boundary-hold
 
 # patched sources
 # Synthesis reads a copy with the RTL patch alone, so that a testbench edit
@@ -95,9 +95,10 @@ final-flat-timing:
 		FLAT_TOP_PARASITICS=$(FINAL_SIGNOFF_OUT)/vperm_final/parasitics \
 		FLAT_SLICE_PARASITICS=$(FINAL_SIGNOFF_OUT)/vperm_slice_final/parasitics
 
-final-hold-groups final-west-leaves final-macro-clock:
+final-hold-groups final-west-leaves final-macro-clock final-boundary-hold:
 	$(MAKE) $(@:final-%=%) CHECKS_DIR=$(FINAL_DIR)/own-checks MEASURE_SLICE_BUILD=$(FINAL_SLICE_BUILD) \
-		MEASURE_TOP_BUILD=$(FINAL_TOP_BUILD) MEASURE_SLICE_PARASITICS=$(FINAL_SIGNOFF_OUT)/vperm_slice_final/parasitics
+		MEASURE_TOP_BUILD=$(FINAL_TOP_BUILD) MEASURE_SLICE_PARASITICS=$(FINAL_SIGNOFF_OUT)/vperm_slice_final/parasitics \
+		BOUNDARY_TOP_PARASITICS=$(FINAL_SIGNOFF_OUT)/vperm_final/parasitics
 
 final-flat-arrival:
 	$(MAKE) flat-arrival CHECKS_DIR=$(FINAL_DIR)/own-checks \

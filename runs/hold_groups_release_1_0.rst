@@ -348,7 +348,7 @@ the worst slacks at the slices' pins were:
 slice input pins                                                       base     final
 =====================================================================  =======  =======
 ``src_in_*`` (4,168 pins), budget 35 ps                                35.5 ps  38.4 ps
-north inputs (688 pins), budget 20 ps                                  33.5 ps  31.7 ps
+north inputs (680 pins), budget 20 ps                                  33.5 ps  31.7 ps
 ``scan_in`` (64 pins), budget 0                                        80.3 ps  68.3 ps
 =====================================================================  =======  =======
 
@@ -389,8 +389,8 @@ Commands
 --------
 
 ``make hold-groups``, ``make final-hold-groups``, ``make west-leaves``,
-``make final-west-leaves``, ``make macro-clock`` and ``make
-final-macro-clock`` on the release run's build folder; the boundary slacks
-from a session of the top's ECO database with the FF corner alone, the
-slices' fast view and sign-off's ``FF.spef`` (``get_property slack_min``
-on the slice pins).
+``make final-west-leaves``, ``make macro-clock``, ``make
+final-macro-clock``, ``make boundary-hold`` and ``make
+final-boundary-hold`` on the release run's build folder. The last two
+(``scripts/boundary_hold.tcl``) read the top's ECO database with the FF
+corner alone, the slices' fast view and sign-off's ``FF.spef``.

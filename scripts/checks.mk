@@ -91,3 +91,13 @@ macro-clock:
 		> $(MEASURE_DIR)/macro_clock_$$corner.log 2>&1 || { tail -5 $(MEASURE_DIR)/macro_clock_$$corner.log; exit 1; }; \
 		grep '^MACRO_CLOCK' $(MEASURE_DIR)/macro_clock_$$corner.log || exit 1; \
 	done
+
+# The top's hold at the slices' input pins at FF (not a check).
+BOUNDARY_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vperm/parasitics
+.PHONY: boundary-hold
+boundary-hold:
+	mkdir -p $(MEASURE_DIR)
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views \
+		SPEF=$(abspath $(BOUNDARY_TOP_PARASITICS))/FF.spef $(PNR) scripts/boundary_hold.tcl \
+		> $(MEASURE_DIR)/boundary_hold.log 2>&1 || { tail -5 $(MEASURE_DIR)/boundary_hold.log; exit 1; }
+	grep '^BOUNDARY' $(MEASURE_DIR)/boundary_hold.log
