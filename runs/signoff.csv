@@ -4,19 +4,19 @@ vperm,bench_equal_length_bits_per_cycle,485
 vperm,bench_latency_cycles,8
 vperm,bench_load_cycles,64
 vperm,bench_result_bits_per_cycle,512
-vperm,cell_area_um2,3312.59
+vperm,cell_area_um2,2903.18
 vperm,core_area_um2,91994.8
 vperm,die_area_um2,91994.8
 vperm,excepted_endpoints,812
 vperm,exceptions,10
-vperm,hold_slack_ns,0.010593
+vperm,hold_slack_ns,0.010538
 vperm,max_delays_ns,1
 vperm,period_ns,1.111
-vperm,power_mw,695.163
-vperm,setup_slack_ns,0.032397
+vperm,power_mw,692.644
+vperm,setup_slack_ns,0.089275
 vperm,synth_cells,12631
 vperm,timed_endpoints,25036
-vperm,wire_length_um,473249
+vperm,wire_length_um,462809
 vperm_final,bench_boundary_latency_cycles,8
 vperm_final,bench_equal_length_bits_per_cycle,485
 vperm_final,bench_generated_gather_bits_per_cycle,512
@@ -25,36 +25,36 @@ vperm_final,bench_generated_result_bits_per_cycle,512
 vperm_final,bench_latency_cycles,8
 vperm_final,bench_load_cycles,64
 vperm_final,bench_result_bits_per_cycle,512
-vperm_final,cell_area_um2,3324.66
+vperm_final,cell_area_um2,2932.71
 vperm_final,core_area_um2,91994.8
 vperm_final,die_area_um2,91994.8
 vperm_final,excepted_endpoints,812
 vperm_final,exceptions,10
-vperm_final,hold_slack_ns,0.012837
+vperm_final,hold_slack_ns,0.008345
 vperm_final,max_delays_ns,1
 vperm_final,period_ns,1.111
-vperm_final,power_mw,697.105
-vperm_final,setup_slack_ns,0.014827
+vperm_final,power_mw,695.32
+vperm_final,setup_slack_ns,0.109404
 vperm_final,synth_cells,12622
 vperm_final,timed_endpoints,25060
-vperm_final,wire_length_um,471482
+vperm_final,wire_length_um,461110
 vperm_slice,bench_boundary_latency_cycles,8
 vperm_slice,bench_equal_length_bits_per_cycle,485
 vperm_slice,bench_latency_cycles,8
 vperm_slice,bench_load_cycles,64
 vperm_slice,bench_result_bits_per_cycle,512
-vperm_slice,cell_area_um2,2981.78
+vperm_slice,cell_area_um2,2841.85
 vperm_slice,core_area_um2,8084.2
 vperm_slice,die_area_um2,8137.04
 vperm_slice,excepted_endpoints,0
 vperm_slice,exceptions,2
-vperm_slice,hold_slack_ns,0.009135
+vperm_slice,hold_slack_ns,0.011526
 vperm_slice,period_ns,1.111
-vperm_slice,power_mw,85.4553
-vperm_slice,setup_slack_ns,0.177256
+vperm_slice,power_mw,85.2463
+vperm_slice,setup_slack_ns,0.106388
 vperm_slice,synth_cells,15190
 vperm_slice,timed_endpoints,16520
-vperm_slice,wire_length_um,245734
+vperm_slice,wire_length_um,252609
 vperm_slice_final,bench_boundary_latency_cycles,8
 vperm_slice_final,bench_equal_length_bits_per_cycle,485
 vperm_slice_final,bench_generated_gather_bits_per_cycle,512
@@ -63,15 +63,15 @@ vperm_slice_final,bench_generated_result_bits_per_cycle,512
 vperm_slice_final,bench_latency_cycles,8
 vperm_slice_final,bench_load_cycles,64
 vperm_slice_final,bench_result_bits_per_cycle,512
-vperm_slice_final,cell_area_um2,3138.8
+vperm_slice_final,cell_area_um2,3040.27
 vperm_slice_final,core_area_um2,8084.2
 vperm_slice_final,die_area_um2,8137.04
 vperm_slice_final,excepted_endpoints,0
 vperm_slice_final,exceptions,2
-vperm_slice_final,hold_slack_ns,0.010044
+vperm_slice_final,hold_slack_ns,0.005818
 vperm_slice_final,period_ns,1.111
-vperm_slice_final,power_mw,85.6835
-vperm_slice_final,setup_slack_ns,0.021236
+vperm_slice_final,power_mw,85.5834
+vperm_slice_final,setup_slack_ns,0.053777
 vperm_slice_final,synth_cells,16233
 vperm_slice_final,timed_endpoints,16840
-vperm_slice_final,wire_length_um,255990
+vperm_slice_final,wire_length_um,259437
