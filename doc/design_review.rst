@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete case worked through the plan,
 and the design carries its fix. R11 was found while the slice's port table
 was written, and R12 to R14 while the plan's figures were derived. R15 to
-R18 come from a second review of the plan, after the first full layout. The
+R18 come from a second review of the plan, after the first full layout, and
+R19 to R23 from a review of the hold padding of release 1.0, before release
+1.1. The
 figures in the failing cases are the review's estimates, since no flow or
 simulation had run. Figures in the fixes are measured, and each names the
 run record or document that gives it.
@@ -229,3 +231,76 @@ run record or document that gives it.
      - ``scripts/check_top_floorplan.py``: ``straps.columns`` and
        ``straps.slice_taps``, which compares the taps over every slice with
        the slice's IR feed points
+   * - R19
+     - Hold repair pads each west data input at its port register's D pin,
+       behind the enable mux, with about six buffers. ``idx_valid`` drives
+       520 of those muxes, so every buffer there also delays the enable:
+       its setup to ``port_data[90]`` fell from 262 ps without the cells to
+       12.7 ps in flat timing, and a delay cell put where repair puts its
+       buffers would cost the enable about twice the hold that it buys at
+       SS (``HB4xp67``: 37.8 ps at FF, 74.8 ps at SS).
+     - high
+     - Delay cells only on the data leg, between the port buffer and the
+       mux, sized to each input's hold slack at FF and only where the leg
+       keeps 150 ps of setup at SS after them; the enable keeps its own
+       path, and repair keeps the ordinary buffers (plan, "Port budgets and
+       hold").
+     - runs/hold_groups_release_1_0.rst (the paths and the cells' delays);
+       runs/hold_recovery.rst (the cells per input and the setup after
+       them); runs/release_1_1.rst (flat setup of both revisions)
+   * - R20
+     - An earlier clock branch for the west port registers gives their
+       inputs hold, but takes as much from the index port registers' paths
+       to the deal registers (one enable mux, about 520 bits) and from the
+       scan hops out of the port registers, and the slices' mean arrival at
+       FF differs by about 19 ps between the revisions, which one branch
+       has to serve.
+     - medium
+     - Not built. The delay cells on the data legs take the inputs' hold
+       without moving any clock, so the deal and scan hops keep theirs.
+       The branch tried earlier left the port registers about 20 ps late at
+       FF (plan, "Port budgets and hold").
+     - runs/top_route_fourth.rst (the branch tried); runs/hold_recovery.rst
+       (no cell on the index port registers' paths to the deal registers,
+       in either revision)
+   * - R21
+     - The west inputs' layout pad of 22 ps was set while the slices'
+       registers were clocked ahead of the top's at FF, so that flat hold,
+       counted from the unit's mean, was worse than the top's. Since the
+       tree is balanced to the slices' mean, the unit's mean lies 1.7 ps
+       (base) and 5.9 ps (final) after the top's at FF, and the pad costs
+       about 22 ps of padding on each of 1,029 inputs for no reason.
+     - medium
+     - The pad is removed, and the constraints give the derivation. In
+       release 1.1 the unit's mean lies 3.9 ps before the top's at FF in
+       the base and 4.3 ps after it in the final revision, which the
+       repair's 10 ps hold margin covers.
+     - runs/hold_groups_release_1_0.rst (the means); runs/release_1_1.rst
+       (the means, and flat hold at FF of +10.5 and +10.6 ps without the
+       pad)
+   * - R22
+     - The slice's minimum input delays (35 ps on the source hop, 20 ps on
+       the north inputs) rest on margins measured at the top before the
+       rebalance (84, 148 and 45 ps). Measured again on release 1.0's
+       sign-off parasitics, the slices' pins keep at least 35.5 and 31.7
+       ps, so the slices pad for hold that the top already gives.
+     - low
+     - Each minimum rises by 15 ps (50 and 35 ps), in the constraints and
+       in the sign-off configuration's port budgets, which leaves at least
+       16 ps at the top by the release 1.0 figures. In release 1.1 the
+       slices' pins keep at least 29.6 ps (base) and 24.9 ps (final) at FF.
+     - runs/hold_groups_release_1_0.rst; runs/hold_recovery.rst (``make
+       boundary-hold``); runs/release_1_1.rst (flat timing)
+   * - R23
+     - The register file's typical view asks 50 ps of hold at every corner,
+       and its clock buffer at the level of the leaves clocks it 17 ps (FF)
+       after the slice's mean register: every macro input took about two
+       hold buffers, 1,445 in the base slice.
+     - medium
+     - The macros are clocked early on purpose: their buffers hang two
+       levels above the leaves (plan, "Register files' clock"). The write
+       and address paths pay the offset from over 0.7 ns of setup, the read
+       paths gain it, and the read data's hold keeps over 100 ps.
+     - runs/hold_recovery.rst (the macros' clock against the registers',
+       the cells left on the register file inputs); sign-off of both
+       slices and flat timing (runs/release_1_1.rst)

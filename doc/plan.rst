@@ -378,9 +378,12 @@ Uncertainty is 35 ps for setup and 8 ps for hold. Setup is signed off at SS
 south edge. The top's clock tree reaches the eight slice ``clk`` pins, each on
 the slice's north edge, and the flops in the strips. Each slice has its own
 tree of SLVT buffers, built once, whose insertion delay (176 to 190 ps at
-SS, 14 ps of skew) is part of its timing view. Each macro's clock pins are
-driven by a buffer of their own at the level of the leaf buffers
-(runs/slice_clock_macro_buffers.rst). The source hop from one slice's
+SS, 14 ps of skew, in release 1.0; about 20 ps more in release 1.1, whose
+tree is evened out with the macros clocked early, runs/hold_recovery.rst)
+is part of its timing view. Each macro's clock pins are
+driven by a buffer of their own (runs/slice_clock_macro_buffers.rst), two
+levels of the tree above the leaf buffers since release 1.1 (Register
+files' clock). The source hop from one slice's
 ``src_out_*`` flops to the next slice's write register has almost no logic,
 so the top's tree keeps the slice pins of one row within 20 ps of each
 other, and hold on the hop is repaired inside the slice.
@@ -426,7 +429,9 @@ Scan
 ~~~~
 
 Flops are swapped for scan flops after the floorplan and stitched by
-location after the first global placement. Each slice has eight chains. At
+location after the first global placement, and since release 1.1 the
+chains are reordered by clock leaf once the tree stands (Scan chains by
+clock leaf). Each slice has eight chains. At
 the top, ``scan_in[i]`` (``i`` = 0 to 7) enters chain ``i`` of ``u_slice_0``,
 each slice's ``scan_out[i]`` feeds the next slice's ``scan_in[i]``, and
 ``u_slice_7`` drives ``scan_out[i]``. The layout flow stitches the top's own
@@ -746,49 +751,119 @@ receiving instance at the top.
        the slice's fast view, whose registers are clocked 90.6 to 126.5 ps
        after it (108 ps mean)
      - 25 ps between neighbouring slices' ``clk`` pins
-     - 35 ps
+     - 50 ps (35 ps in release 1.0)
    * - ``deal_*``, ``res_ready``, ``ctl_mode``, ``rst_n``
      - the top's registers in its strips, through repeaters
      - a flop's clock to output and the repeaters, with the top's tree
        balanced to the slices' insertion delay
      - included in the margin below
-     - 20 ps
+     - 35 ps (20 ps in release 1.0)
    * - ``scan_in``
      - the previous slice's ``scan_out`` or a top scan port
      - 0 at a port
      -
      - 0
 
-On the top's global routes at FF, with these slices, the hops between
-slices met the slices' hold requirements by at least 84 ps, the source
-port register's data by at least 148 ps, and the deal, result-ready,
-mode and reset inputs by at least 45 ps (runs/top_route_fourth.rst). Flat timing judges the budgets (runs/own_checks.rst). The slice's
-hold buffers fell from 3,118 to 2,403 with these minima, the rest being
-mostly on the register file inputs, which need about 50 ps of hold
-(runs/slice_hold_budgets.rst).
+Release 1.0 set these minima from margins measured on the top's global
+routes while the slices were clocked ahead of the top (84 ps on the hops
+between slices, 148 ps at the source port register's data and 45 ps at
+the deal, result-ready, mode and reset inputs, runs/top_route_fourth.rst).
+With the top's tree balanced to the slices' mean, the top's own check of
+the slices' input hold on release 1.0's sign-off parasitics at FF left at
+least 35.5 ps (base) and 38.4 ps (final) at the ``src_in_*`` pins and 33.5
+and 31.7 ps at the north inputs (runs/hold_groups_release_1_0.rst). Each
+minimum rose by 15 ps in release 1.1, which leaves at least 16 ps there;
+flat timing judges the budgets (runs/own_checks.rst). With these minima,
+the register files' clock and the scan chains' order below, the slice's
+hold cells fell from 2,403 to 478 in the base and from 1,999 to 616 in
+the final revision (runs/hold_recovery.rst).
 
 The top's west inputs keep the specification's minimum of 0 from the mean
-arrival. Their port registers were clocked about 30 ps after the top's
-mean in the layout of runs/top_route_fourth.rst, so each input takes two
-or three hold buffers; in the release run's base the index port registers
-are 1.7 ps after the top's mean and 12.9 ps ahead of the unit's at SS
-(``make flat-arrival``, runs/release_1_0.rst). Moving the port registers'
-leaf buffers up their branches brought them to the mean at SS but not at
-FF, where they stayed about 20 ps late, since each leaf moved up loads the
-net above it, and the buffers stayed (runs/top_route_fourth.rst).
+arrival. Each reaches its port register through its port buffer and the
+register's enable mux alone (about 26 ps at FF), while the register is
+clocked after the reference and OCV takes 5% of the latency from each
+side, so before repair each misses hold at FF by about 37 ps on placement
+estimates (runs/hold_groups_release_1_0.rst). Release 1.0 let hold repair
+pad the register's D pin, behind the mux, with about six buffers a bit
+(6,268 in the base): the enable (``src_valid``, ``idx_valid``, about 520
+muxes each) passes the same pin, so its setup paid for the data's hold,
+and ``idx_valid`` was the final revision's worst flat setup path (+7.3
+ps).
+
+In release 1.1 the top's clock stage puts the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``) on the data leg, between the port buffer and
+the mux, sized to each input's hold slack at FF with 5 ps beyond the
+repair's margin, and only where the data leg keeps 150 ps of setup at SS
+after them (it has over 500 ps). Per ps of hold at FF a delay cell costs
+about the same setup at SS as a buffer, but one ``HB4xp67`` does the work
+of two or three ``BUFx2``, and on the data leg the enable's setup pays
+nothing. The cells are ``dont_touch``, join the west strip's placement
+group, and are used nowhere else: the general don't-use list keeps them
+from repair, since on a path whose setup cannot pay for its hold neither
+cell serves. An earlier clock branch for the port registers was not tried
+again: it was found to leave them about 20 ps late at FF and would take
+from the index port registers' hold to the deal registers and from the
+scan hops out of the port registers what it gives the inputs
+(runs/top_route_fourth.rst).
 
 Flat timing counts the west inputs from the mean arrival over the whole
-unit, the slices' registers included. While the top's tree was balanced to
-the slices' latest registers (Clocks, resets and modes), that mean lay
-earlier at FF than the top's own: with the budget alone flat hold missed by
-8 ps on these inputs, so the layout mode of the top's constraints pads them
-22 ps beyond it, and keeps that padding with the tree balanced to the
-slices' mean. The padding costs the input paths' setup, since the hold buffers stand
-behind the port registers' enable muxes, and the port registers standing
-beside their pins (Top, below) leave room for it. The buffers also crowd
-the port registers' clock leaves: the top's ECO gives a leaf over 50 ps of
-slew at SS the next stronger buffer, and splits one already on the
-strongest, to keep sign-off's 60 ps at TT.
+unit, the slices' registers included. In release 1.0 that mean lay 1.7 ps
+(base) and 5.9 ps (final) after the top's own at FF, so flat hold on these
+inputs was no worse than the top's, and the layout mode of the top's
+constraints times them with the budget alone: release 1.0's layout pad of
+22 ps beyond the budget dated from a tree that clocked the slices ahead of
+the top, and is gone. In release 1.1 the unit's mean lies 3.9 ps before
+the top's at FF in the base and 4.3 ps after it in the final revision,
+which the repair's hold margin of 10 ps covers; flat hold at FF is +10.5
+ps (base) and +10.6 ps (final) over all paths (runs/release_1_1.rst).
+
+The port registers' clock leaves join the strip's placement group too,
+at their registers' centroid: the group keeps other cells out of the
+strip, so the tree's leaf buffers had stood east of it, up to 55 um from
+their registers, and the top's ECO split leaves over 50 ps of slew at SS.
+
+Register files' clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The register file's typical view asks 50 ps of hold at its inputs at
+every corner, and every macro input comes straight from a register. With
+each macro's clock buffer at the level of the leaf buffers, the macros
+were clocked 17 ps (FF) and 25 ps (SS) after the mean of the slice's
+registers, and their inputs took 1,445 hold buffers in the base
+(runs/hold_groups_release_1_0.rst). The write and address paths have over
+0.7 ns of setup at SS, and the read data changes no earlier than the
+macro's clock to output, about 196 ps at TT.
+
+So the macros are clocked early on purpose: each macro's buffer hangs two
+levels of the tree above the leaf buffer nearest to it
+(``flow/vperm_slice/clock.tcl``). On release 1.0's tree one level is about
+20 ps at FF, so two levels were to clock the macro pins about 40 ps
+earlier, which clears the hold need of 20 ps at the worst register file
+input plus the repair's 10 ps margin, costs the write and address paths as
+much of their 0.7 ns, and gives the read paths the same time. In release
+1.1's base slice the macros' clock pins arrive 16.5 ps (FF) and 36.0 ps
+(SS) before the registers' mean, against 17.1 and 25.0 ps after it in
+release 1.0 (``make macro-clock``, sign-off's parasitics), and the read
+data meets hold at the registers that take it by 232.8 ps at FF. The macros' clock
+pins are 16 of the 3,209 in the mean arrival that the port budgets and
+the top's tree count from, so 40 ps moves that mean by 0.2 ps and the
+views and the arrival file keep their meaning; flat timing checks both
+revisions (runs/release_1_1.rst). The offsets measured on
+release 1.1's layouts are in runs/hold_recovery.rst.
+
+Scan chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location before the tree exists, and about
+two thirds of a slice's hops then joined flops on different leaves, where
+the skew and OCV of two branches stand against a hop that has only the
+flop's clock to output. Once the tree stands, each run of flops joined QN
+to SI is reordered so that the flops of one leaf follow each other
+(``flow/scan/reorder.tcl``): leaves in the order of their members' mean
+place in the run, flops within a leaf in their old order, the run's first
+and last flops in place. Every chain keeps its flops, length and
+polarity, and ``make scan-shift`` traces the chains from the netlist. In
+the base slice the hops across leaves fell from 2,096 to 583 of 3,167.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -45,3 +45,18 @@ top_clock_mean_arrival,final_top_groute,-0.091,-1.256,0.011,0,,
 top_clock_mean_arrival,final_top_route,-0.019,-0.035,0.007,,0,
 top_clock_mean_arrival,final_top_eco,0.015,0.000,0.012,,0,
 top_clock_mean_arrival,final_top_signoff,0.015,0.000,0.013,,0,3325
+hold_recovery_slice_first,slice_route,0.072,0.000,0.012,,0,
+hold_recovery_slice_first,final_slice_route,0.038,0.000,0.010,,0,
+hold_recovery_slice_second,slice_route,0.096,0.000,0.013,,0,
+hold_recovery_slice_second,final_slice_route,0.039,0.000,0.011,,0,
+hold_recovery_slice_second,slice_signoff,0.106,0.000,0.012,,0,2842
+hold_recovery_slice_second,final_slice_signoff,0.054,0.000,0.006,,0,3040
+hold_recovery_slice_unevened,slice_clock,0.166,0.000,0.010,,,
+hold_recovery_top_first,final_top_eco,0.105,0.000,0.016,,0,
+hold_recovery_top_second,top_eco,0.088,0.000,0.013,,0,
+hold_recovery_top_second,final_top_eco,0.108,0.000,0.014,,0,
+hold_recovery_top_third,top_eco,0.045,0.000,0.012,,0,
+release_1_1,slice_signoff,0.106,0.000,0.012,,0,2842
+release_1_1,top_signoff,0.089,0.000,0.011,,0,2903
+release_1_1,final_slice_signoff,0.054,0.000,0.006,,0,3040
+release_1_1,final_top_signoff,0.109,0.000,0.008,,0,2933
