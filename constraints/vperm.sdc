@@ -68,10 +68,12 @@ set_input_delay {*}$outside -min 0 $west_in
 # The layout times the west inputs with the budget alone. Flat timing counts
 # them from the mean arrival over the whole unit, slices included, which at
 # FF lay 1.7 ps (base) and 5.9 ps (final revision) after the top's own mean
-# in release 1.0 (plan, "Port budgets and hold"), so flat hold on these
-# inputs is no worse than the top's. An earlier layout padded them 22 ps
-# beyond the budget while the slices' registers were clocked ahead of the
-# top's at FF, which is no longer so.
+# in release 1.0, and 3.9 ps before it (base) and 4.3 ps after it (final)
+# in release 1.1 (plan, "Port budgets and hold"). The repair's hold margin
+# of 10 ps covers those few ps, and flat hold at FF is +10.5 and +10.6 ps
+# in release 1.1. An earlier layout padded these inputs 22 ps beyond the
+# budget while the slices' registers were clocked ahead of the top's at FF
+# by 15 to 28 ps, which is no longer so.
 
 # The readies have no budget of their own. The read ports that take them are
 # adjacent, as for the inputs, so they get the same 400 ps.
