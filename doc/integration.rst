@@ -54,17 +54,18 @@ scan shift. ``cfg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so
 the chip need not relate the two. The block's clock insertion delay is in its
 Liberty views, and the chip's tree balances against it at the ``clk`` pin.
 The views give it as ``min_clock_tree_path`` and ``max_clock_tree_path``,
-about the block's earliest and latest registers: 275.5 and 377.7 ps at SS in the
-base, 294.8 and 384.6 ps in the final revision, at zero input slew. The
-port budgets count from the mean arrival over all of the block's
-registers, the slices' included, which ``make flat-arrival`` and ``make
-final-flat-arrival`` put at 319.1 ps (base) and 330.5 ps (final) at SS
-from the ``clk`` pin with no driver, on the release run's layouts
-(runs/release_1_0.rst). A chip tree that balances the pin against
+about the block's earliest and latest registers: 286.6 and 373.7 ps at SS
+in the base, 275.6 and 380.3 ps in the final revision, at zero input slew
+(release 1.1). The port budgets count from the mean arrival over all of
+the block's registers, the slices' included, which ``make flat-arrival``
+and ``make final-flat-arrival`` put at 337.1 ps (base) and 338.9 ps
+(final) at SS from the ``clk`` pin with no driver, on the release run's
+layouts (runs/release_1_1.rst). A chip tree that balances the pin against
 ``max_clock_tree_path`` therefore clocks the block's registers on average
-54 to 59 ps ahead of the chip's, which the block's input hold and output
-setup budgets feel: balance against the mean, as the block's own top does
-with its slices (plan, "Clocks, resets and modes").
+37 to 41 ps ahead of the chip's (54 to 59 ps in release 1.0), which the
+block's input hold and output setup budgets feel: balance against the
+mean, as the block's own top does with its slices (plan, "Clocks, resets
+and modes").
 ``scan_en`` must be held low in functional mode.
 
 Each reset is active low and may be asserted asynchronously. The block
