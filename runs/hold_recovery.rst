@@ -376,6 +376,12 @@ Top, final revision (3,061 cells, 7,255 in release 1.0)
      - 564.8 / 700.8
      - BUFx2 3
 
+The delay cells (``HB1xp67`` to ``HB4xp67``, which the stock don't-use
+list bars with every ``*xp*`` cell for pin access) routed without a
+violation in both tops' detailed routing and ECO (``drc 0`` in their stage
+summaries), and sign-off's ``drc``, ``lvs`` and ``routing`` checks passed
+on both tops in the release run.
+
 What stays, group by group:
 
 * West inputs: 2,642 cells (base) and 2,105 (final) on 1,028 and 1,030
