@@ -47,8 +47,9 @@ budgets and hold"):
 * the top's west data inputs take the kit's delay cells on their data
   legs, between the port buffer and the enable mux, sized to each input's
   hold at FF, rather than six buffers behind the mux that the enables
-  passed too; the west inputs' layout pad of 22 ps is gone, since the
-  unit's mean arrival now lies after the top's at FF;
+  passed too; the west inputs' layout pad of 22 ps is gone, since with
+  the top's tree balanced to the slices' mean the unit's mean arrival
+  lies within 4 ps of the top's at FF, which the repair's margin covers;
 * the slice's register files are clocked early on purpose, from two levels
   of the tree above the leaves (plan, "Register files' clock");
 * the slice's minimum input delays rose by 15 ps (50 ps on the source hop,
@@ -91,7 +92,7 @@ Every aim of the change is met. Hold cells fell by 80% (base) and 69%
 cells are now 3.9% under the specification's about 190,000 in the base and
 1.8% over it in the final revision, against 6.1% and 9.2% over it in
 release 1.0. Cell area fell by 4.7% and 3.1% in the slice and by 12.4% and
-11.8% in the top, and power on the workloads by 0.2 to 0.4%. Sign-off
+11.8% in the top, and power on the workloads by 0.1 to 0.4%. Sign-off
 passes with the release bars at all four configurations, with flat timing
 in both modes, scan shift through every chain, the four-state reset check,
 `make targets` and `make final-check`, and the margins are those of
