@@ -386,7 +386,7 @@ Registers
      - read
      - 0x5650_1800
      - [31:16] 0x5650, [15:8] index queue depth ``IQ_DEPTH``, [7:0]
-       revision: 0x00 for the base, 0x01 for the final drop
+       revision (see "Revisions")
    * - 0x01
      - ``MODE``
      - read, write
@@ -408,10 +408,21 @@ Registers
      - ``REPLAY0`` to ``REPLAY7``
      - read, any write clears
      - 0x0
-     - [15:0] replay cycles of slice 0 to 7, saturating at 0xFFFF
+     - [15:0] replay cycles of slice 0 to 7, saturating at 0xFFFF;
+       [16] ``lost`` in the revisions that have it (see "Revisions"),
+       read as zero otherwise; [31:17] read as zero
 
 The reset value of ``ID`` is that of the base with ``IQ_DEPTH`` = 24; the
-final revision reads 0x5650_1801.
+other revisions read 0x5650_18 followed by their revision (see
+"Revisions").
+
+``REPLAYs.lost`` is set on a ``clk`` edge on which a replay cycle of slice
+``s`` is not counted because its counter holds 0xFFFF, so that software
+can tell a count that stopped at 0xFFFF from one that reached it. It stays
+set until it is cleared, with the counter, by any write to that register
+or by reset of the ``clk`` domain. A write on the same edge wins over the
+flag, as it does over the count (see "Where requests meet"). While
+``MODE.count_enable`` is low no replay cycle is counted and none is lost.
 
 ``MODE.gate_open`` holds every clock gate of the unit open. It changes no
 result and is meant for debug and power measurement. ``MODE.count_enable``
@@ -426,6 +437,40 @@ loaded and 3 for draining (the gather's last index beat has been accepted
 and the slices have not all released the half). The load half is the half
 that takes the next source beat and the read half is the one that the next
 index beat reads. A half's beat count is 0 while it is empty.
+
+Revisions
+---------
+
+``ID[7:0]`` names the revision. Every revision has the ports, timing and
+register map above; they differ only in the fields that this table names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What it is
+     - ``REPLAYs.lost``
+     - Generated indices
+   * - 0x00
+     - the base, as it ships with the current core stepping
+     - no: bit 16 reads zero
+     - no: refused, ``STATUS.gen_refused``
+   * - 0x01
+     - the final revision, for the next stepping, not shipped; the flag is
+       in its RTL
+     - yes
+     - yes
+   * - 0x02
+     - the base with the flag made in metal alone: the base's cells,
+       places and fill, with other wires and vias
+     - yes
+     - no: refused, as in 0x00
+
+The revision's eight bits are set by wiring alone in the top level ``vperm``:
+each bit is driven by a tie cell with the opposite tie beside it, so a
+change made in metal sets the revision too. The slices ``vperm_slice``
+carry no revision bits, since no slice pin could bring them to ``ID``; a
+change made in metal to a slice sets a bit of the top's revision as well.
 
 Where requests meet
 -------------------
@@ -456,14 +501,25 @@ Where requests meet
    * - A register write and an event on the same ``clk`` edge
      - A write to ``STATUS`` clears the ones written, and a bit that is set
        on the same edge stays set. A write to a ``REPLAY`` counter clears
-       it, and a replay cycle counted on the same edge is lost.
+       it, and a replay cycle counted on the same edge is lost. A write to
+       a ``REPLAY`` register clears its ``lost`` flag too: on an edge on
+       which its counter holds 0xFFFF, a replay cycle of that slice comes
+       and the register is written, the counter and the flag read zero
+       afterwards.
+   * - A replay cycle of a slice whose counter holds 0xFFFF
+     - Not counted; the counter stays at 0xFFFF and, in the revisions that
+       have it, ``lost`` is set on that edge and stays set.
+   * - ``rst_n`` low on an edge on which ``lost`` would be set
+     - The reset wins: ``lost`` and the counter read zero after the reset,
+       and the first register read served after it returns them as zero.
    * - A source beat and an index beat on the same edge
      - Independent. The source loads one half while the gather reads the
        other.
    * - ``rst_n`` low in mid-traffic
      - The ``clk`` domain returns to its reset state: both halves empty,
        queues and buffers empty, ``MODE``, ``STATUS`` and the counters
-       cleared. Beats in flight are dropped and give no result.
+       cleared, ``lost`` flags included. Beats in flight are dropped and
+       give no result.
        ``src_ready``, ``idx_ready`` and ``res_valid`` fall on the first
        rising edge of ``clk`` after ``rst_n`` falls and stay low while the
        domain is in reset. A register transfer in flight completes once,

@@ -927,6 +927,130 @@ the routed slice to 1.4% (runs/own_checks.rst) and the placed top to 4.0%
 (runs/top_place_first.rst). ``scripts/check_targets.py`` measures the share
 at each level.
 
+Spare cells
+-----------
+
+Once the base's masks are made, a late functional change must be possible
+in metal alone: the cells, their places and the fill stay, and only wires
+and vias change. Both levels of both revisions therefore carry spare cells
+in their base layers, and the top carries the revision bits of ``ID``
+(Interface of vperm, "Revisions"). This rule was set before any change was
+designed, and spares are not moved for a change.
+
+The cluster
+~~~~~~~~~~~
+
+Spares come in clusters of 17 cells, all of kinds that the design already
+uses, none SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - For
+   * - 2
+     - ``INVx1_ASAP7_75t_R``
+     - inversions, a mux's select
+   * - 1
+     - ``BUFx2_ASAP7_75t_R``
+     - a longer wire or a hold repair
+   * - 2 and 2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - two-input logic
+   * - 2 and 2
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - and-or logic of three inputs, a register's next state
+   * - 2
+     - ``AO22x1_ASAP7_75t_R``
+     - a two-input mux with one of the inverters on its select (the kit
+       has no mux cell), or an and-or of four inputs
+   * - 2
+     - ``SDFHx1_ASAP7_75t_R``
+     - new state, on ``clk`` and the scan chains
+   * - 1 and 1
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - the spares' inputs, and a constant for a change
+
+The two flops in fifteen logic cells follow the levels' own share of
+flops: 3,167 of the slice's 20,019 placed cells and 3,517 of the top's
+22,363 in release 1.1, 16%. Every input of a spare gate is tied, through
+the cluster's low tie cell, and every output is open. A spare flop is a
+scan flop of the design's own kind: its clock is on ``clk`` (never
+``cfg_clk``), its scan enable on ``scan_en``, its data input on the
+cluster's low tie, and its scan input is left to the stitch, so the tree
+clocks it and a chain holds it (review R27): a change that takes it leaves
+the clock nets alone and keeps the new state testable. A flop with every
+input tied would never be stitched, and one with its scan enable tied
+would load its data in shift.
+
+Count
+~~~~~
+
+About 1.5% of each level's cells, in whole clusters, from release 1.1's
+placed counts:
+
+::
+
+   slice: 0.015 x 20,019 / 17 = 17.7, so 18 clusters, 306 cells (1.53%)
+   top:   0.015 x 22,363 / 17 = 19.7, so 20 clusters, 340 cells (1.52%)
+
+The unit gains 8 x 306 + 340 = 2,788 cells with them.
+
+Where
+~~~~~
+
+Clusters go where the registers are. After the first global placement,
+before the scan stitch, the centres are chosen among the level's registers
+by farthest-first: the first is the register nearest to the registers'
+centroid, and each next one is the register farthest from every centre
+chosen so far. This keeps the largest distance from any register to its
+nearest cluster within twice the least that any choice of as many centres
+could give. Each cluster's cells take the free sites nearest its centre, in
+the standard-cell rows, and stay fixed there through the rest of the flow;
+no cell of a cluster stands over a macro or a slice. In the slice the
+centres fall in the band between the macro rows (the queue, the pick and
+the crossbar's last level) and in the pin channels beside the macro
+columns; in the top, in the west, east, south and north strips and in the
+channels between slices.
+
+The largest distance from a register to its nearest cluster is held under
+a bound for each level:
+
+* Top, 60 um. A change that takes a spare runs a wire of about twice that
+  distance, 120 um, out to the cluster and back. At the flow's wire values
+  (32 ohm and 0.173 fF a micron) that is 3.9 kohm and 20.8 fF, about
+  40 ps of wire delay (RC/2) and 20 ps more for an x1 gate driving it at
+  SS, 60 ps in all: 5.4% of the 1.111 ns period. On release 1.1's placed
+  top the rule gave 45.6 um.
+* Slice, 21 um. The slice's logic area, the band (97.8 x 26.2 um) and the
+  eight pin channels (6 x 28 um each), is about 3,900 um2, 217 um2 a
+  cluster: the radius of a cluster's share is 10.4 um, and farthest-first
+  keeps within twice that. On release 1.1's placed slice the rule gave
+  15.9 um.
+
+The floorplan checks (``make slice-check``, ``make top-check``) and the
+frame check of the final revision (``make final-check``) count the
+clusters and their kinds, and measure the distance on each layout.
+
+Revision bits
+~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from the wrapper ``vperm_revision`` (``u_revision``) in
+the top, which synthesis keeps as a black box so that no constant of it is
+folded into the read logic. The synthesis script then writes the wrapper's
+body into the netlist: for each bit the tie cell of its value drives the
+bit, and a tie cell of the other value stands beside it with its output
+open (``u_revision.bitN_low`` and ``u_revision.bitN_high``). Setting a bit
+in metal moves the bit's net from one tie to the other. The slices have no
+revision bits, since no slice pin could carry them to ``ID`` (review R28);
+a metal change to a slice also sets a bit of the top's revision.
+
+The scan stitch removes every tie cell without a load, which would take
+both the open revision ties and the spares' ties. It spares them by name,
+and ``make tie-check`` counts them in each level's routed database (review
+R26).
+
 Final RTL drop
 --------------
 
