@@ -15,6 +15,7 @@
     "rtl/vperm_registers.sv",
     "rtl/vperm_request_decode.sv",
     "rtl/vperm_reset_sync.sv",
+    "rtl/vperm_revision.sv",
     "rtl/vperm_result_buffer.sv",
     "rtl/vperm_result_merge.sv",
     "rtl/vperm_skid_buffer.sv",

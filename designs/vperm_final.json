@@ -17,6 +17,7 @@
     "build/final/src/rtl/vperm_registers.sv",
     "build/final/src/rtl/vperm_request_decode.sv",
     "build/final/src/rtl/vperm_reset_sync.sv",
+    "build/final/src/rtl/vperm_revision.sv",
     "build/final/src/rtl/vperm_result_buffer.sv",
     "build/final/src/rtl/vperm_result_merge.sv",
     "build/final/src/rtl/vperm_skid_buffer.sv",

@@ -99,6 +99,7 @@ module vperm
   logic                   hold_write;
   logic [5:0]             hold_address;
   logic [1:0]             hold_wdata;
+  logic [7:0]             revision;
   logic [31:2]            unused_cfg_wdata;
   logic                   answer_toggle;
   logic [31:0]            read_hold;
@@ -496,6 +497,11 @@ module vperm
     .read_hold(read_hold)
   );
 
+  // ID's revision field, settable in metal
+  vperm_revision u_revision (
+    .revision(revision)
+  );
+
   vperm_registers u_registers (
     .clk(clk),
     .rst_n(rst_sync_n),
@@ -503,6 +509,7 @@ module vperm
     .hold_write(hold_write),
     .hold_address(hold_address),
     .hold_wdata(hold_wdata),
+    .revision(revision),
     .answer_toggle(answer_toggle),
     .read_hold(read_hold),
     .no_last(no_last),

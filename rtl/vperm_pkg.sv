@@ -9,7 +9,8 @@ package vperm_pkg;
   // index queue depth of every slice, planned 16, 8 to 24 accepted
   localparam int IQ_DEPTH = 24;
 
-  // 0x00 for the base, 0x01 for the final drop
+  // ID's revision field (Interface of vperm, "Revisions"): 0x00 for the
+  // base, 0x01 for the final revision, 0x02 for the base changed in metal
   localparam logic [7:0] REVISION = 8'h00;
 
   // register map

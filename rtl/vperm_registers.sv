@@ -16,6 +16,9 @@ module vperm_registers
   input  logic [5:0]             hold_address,
   input  logic [1:0]             hold_wdata,
 
+  // ID's revision field, from the revision wrapper
+  input  logic [7:0]             revision,
+
   // answer to the front end
   output logic                   answer_toggle,
   output logic [31:0]            read_hold,
@@ -115,7 +118,7 @@ module vperm_registers
   always_comb begin
     read_value = 32'd0;
     case (hold_address)
-      ADDR_ID: read_value = {16'h5650, 8'(IQ_DEPTH), REVISION};
+      ADDR_ID: read_value = {16'h5650, 8'(IQ_DEPTH), revision};
       ADDR_MODE: read_value = {30'd0, mode};
       ADDR_STATUS: read_value = {30'd0, status};
       ADDR_GROUP: read_value = {9'd0, half_beats[1], 1'b0, half_beats[0], 2'd0, read_half, load_half, half_state[1], half_state[0]};
