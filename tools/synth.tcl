@@ -39,8 +39,12 @@ if {$top eq "vperm"} {
 # sources
 set sources [list $rtl_dir/vperm_pkg.sv $rtl_dir/$top.sv]
 if {$top eq "vperm"} {
-    lappend sources $rtl_dir/vperm_slice.sv
+    lappend sources $rtl_dir/vperm_slice.sv $rtl_dir/vperm_revision.sv
     read_rtl -blackbox vperm_slice
+    # ID's revision field stays a black box, so that no constant of it is
+    # folded into the read logic; its tie cells are added to the netlist
+    # below.
+    read_rtl -blackbox vperm_revision
 }
 read_rtl -top $top -library_dir $rtl_dir {*}$sources
 
@@ -98,3 +102,33 @@ close $counts
 
 # netlist
 write_netlist $out_dir/synth.v
+
+# The revision wrapper of the top: for each bit of REVISION (from the
+# package) the tie cell of its value drives the bit, and a tie cell of the
+# other value stands beside it with its output open, so that a metal change
+# can set the bit. The layout keeps both by name (u_revision.*).
+if {$top eq "vperm"} {
+    set package [open $rtl_dir/vperm_pkg.sv]
+    set text [read $package]
+    close $package
+    if {![regexp {localparam logic \[7:0\] REVISION = 8'h([0-9a-fA-F]{2});} $text -> hex]} {
+        error "no REVISION in $rtl_dir/vperm_pkg.sv"
+    }
+    set value [scan $hex %x]
+    set netlist [open $out_dir/synth.v a]
+    puts $netlist "\n// revision wrapper, REVISION 8'h$hex, written by tools/synth.tcl"
+    puts $netlist "module vperm_revision (revision);"
+    puts $netlist "  output \[7:0\] revision;"
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set high [expr {($value >> $bit) & 1}]
+        set used [expr {$high ? "high" : "low"}]
+        set open [expr {$high ? "low" : "high"}]
+        set cells {high TIEHIx1_ASAP7_75t_L.H low TIELOx1_ASAP7_75t_L.L}
+        lassign [split [dict get $cells $used] .] used_cell used_pin
+        lassign [split [dict get $cells $open] .] open_cell open_pin
+        puts $netlist "  $used_cell bit${bit}_$used (.${used_pin}(revision\[$bit\]));"
+        puts $netlist "  $open_cell bit${bit}_$open (.${open_pin}());"
+    }
+    puts $netlist "endmodule"
+    close $netlist
+}
