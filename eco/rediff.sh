@@ -1,12 +1,13 @@
 #!/bin/sh
-# Rewrites eco/FOLDER.patch from an edited copy: eco/rediff.sh rtl /path/to/copy
-# diffs rtl/ of the repository against rtl/ of the copy. The comment lines at
-# the top of the old patch are kept, and new or removed files get /dev/null.
+# Rewrites an eco/ patch from an edited copy: eco/rediff.sh rtl /path/to/copy
+# diffs rtl/ of the repository against rtl/ of the copy into eco/rtl.patch, or
+# into eco/NAME.patch with a third word. The comment lines at the top of the
+# old patch are kept, and new or removed files get /dev/null.
 set -eu
 folder=$1
 copy=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
-patch_file=$root/eco/$folder.patch
+patch_file=$root/eco/${3:-$folder}.patch
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 

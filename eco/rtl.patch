@@ -1,5 +1,6 @@
 RTL change of the final revision (ID revision 0x01): generated indices,
-base + stride * n, in the index input of the top and in every slice.
+base + stride * n, in the index input of the top and in every slice, and
+the REPLAY registers' lost flag of eco/metal_rtl.patch.
 make final-src (flow/final.mk) applies it to a copy of rtl/ and tb/ in the
 build folder, ahead of eco/tb.patch. Rewrite it from an edited copy with
 eco/rediff.sh rtl COPY.
@@ -7,7 +8,7 @@ eco/rediff.sh rtl COPY.
 diff -ruN -x '*.orig' -x '*.rej' a/rtl/vperm.sv b/rtl/vperm.sv
 --- a/rtl/vperm.sv
 +++ b/rtl/vperm.sv
-@@ -183,9 +183,8 @@
+@@ -184,9 +184,8 @@
    );
  
    // slices, north row then south row
@@ -468,15 +469,56 @@ diff -ruN -x '*.orig' -x '*.rej' a/rtl/vperm_index_queue.sv b/rtl/vperm_index_qu
 diff -ruN -x '*.orig' -x '*.rej' a/rtl/vperm_pkg.sv b/rtl/vperm_pkg.sv
 --- a/rtl/vperm_pkg.sv
 +++ b/rtl/vperm_pkg.sv
-@@ -10,7 +10,7 @@
-   localparam int IQ_DEPTH = 24;
+@@ -11,7 +11,7 @@
  
-   // 0x00 for the base, 0x01 for the final drop
+   // ID's revision field (Interface of vperm, "Revisions"): 0x00 for the
+   // base, 0x01 for the final revision, 0x02 for the base changed in metal
 -  localparam logic [7:0] REVISION = 8'h00;
 +  localparam logic [7:0] REVISION = 8'h01;
  
    // register map
    localparam logic [5:0] ADDR_ID = 6'h00;
+diff -ruN -x '*.orig' -x '*.rej' a/rtl/vperm_registers.sv b/rtl/vperm_registers.sv
+--- a/rtl/vperm_registers.sv
++++ b/rtl/vperm_registers.sv
+@@ -47,6 +47,7 @@
+   logic [1:0]              status_clear;
+   logic [SLICES-1:0]       replay_seen;
+   logic [15:0]             replay_count [SLICES];
++  logic [SLICES-1:0]       replay_lost;
+   logic [31:0]             read_value;
+ 
+   // request synchronizer
+@@ -114,6 +115,20 @@
+     end
+   end
+ 
++  // REPLAY lost flags, set by a replay cycle that a full counter could not
++  // count; a write clears the flag with its counter and wins on the same edge
++  always_ff @(posedge clk) begin
++    for (int s = 0; s < SLICES; s++) begin
++      if (!rst_n) begin
++        replay_lost[s] <= 1'b0;
++      end else if (write_replay && (hold_address[2:0] == 3'(s))) begin
++        replay_lost[s] <= 1'b0;
++      end else if (replay_seen[s] && (replay_count[s] == 16'hffff)) begin
++        replay_lost[s] <= 1'b1;
++      end
++    end
++  end
++
+   // read
+   always_comb begin
+     read_value = 32'd0;
+@@ -124,7 +139,7 @@
+       ADDR_GROUP: read_value = {9'd0, half_beats[1], 1'b0, half_beats[0], 2'd0, read_half, load_half, half_state[1], half_state[0]};
+       default: begin
+         if (hold_address[5:3] == ADDR_REPLAY[5:3]) begin
+-          read_value = {16'd0, replay_count[hold_address[2:0]]};
++          read_value = {15'd0, replay_lost[hold_address[2:0]], replay_count[hold_address[2:0]]};
+         end
+       end
+     endcase
 diff -ruN -x '*.orig' -x '*.rej' a/rtl/vperm_request_decode.sv b/rtl/vperm_request_decode.sv
 --- a/rtl/vperm_request_decode.sv
 +++ b/rtl/vperm_request_decode.sv
