@@ -9,6 +9,7 @@ include flow/synth.mk
 include flow/layout.mk
 include flow/top.mk
 include flow/final.mk
+include flow/metal_rtl.mk
 include tests/tests.mk
 include scripts/checks.mk
 

@@ -1,0 +1,478 @@
+#!/usr/bin/env python3
+"""Plans the metal change of the base top: REPLAYs.lost on spare cells.
+
+Reads the routed netlist and DEF of the base top, finds the nets that the
+change needs by their logic function, and writes the connection edits that
+wire spare cells into the design (eco/metal_rtl.patch gives the RTL).
+
+    plan.py NETLIST.v DEF EDITS.tcl REPORT.txt
+"""
+
+import glob
+import gzip
+import os
+import re
+import sys
+
+import numpy
+
+SLICES = 8
+PATTERNS = 64 * 64
+SEED = 1
+
+# spare kinds by master
+KINDS = {
+    "INVx1_ASAP7_75t_R": "inv",
+    "BUFx2_ASAP7_75t_R": "buf",
+    "NAND2x1_ASAP7_75t_R": "nand2",
+    "NOR2x1_ASAP7_75t_R": "nor2",
+    "AOI21x1_ASAP7_75t_R": "aoi21",
+    "OAI21x1_ASAP7_75t_R": "oai21",
+    "AO22x1_ASAP7_75t_R": "ao22",
+    "SDFHx1_ASAP7_75t_R": "flop",
+}
+SPARE = re.compile(r"^spare_(\d+)_")
+
+
+def fail(message):
+    sys.exit(f"plan: {message}")
+
+
+# Liberty functions
+def read_functions():
+    library = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    files = sorted(glob.glob(os.path.join(library, "asap7sc7p5t_*_SS_nldm_*.lib*")))
+    if not files:
+        fail(f"no Liberty files in {library}")
+    functions = {}
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.split(r"\n\s*cell \(", text)[1:]:
+            name = cell.split(")")[0]
+            outputs = {}
+            for match in re.finditer(r'pin \((\w+)\)[^{]*\{[^}]*?function\s*:\s*"([^"]+)"', cell, re.S):
+                outputs[match.group(1)] = match.group(2)
+            functions[name] = outputs
+    return functions
+
+
+def python_expression(function):
+    return function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+
+
+# netlist
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    instances = []
+    for match in re.finditer(r"\n\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if net:
+                connections[pin] = net.lstrip("\\").strip()
+        instances.append((master, name.lstrip("\\"), connections))
+    if len(instances) < 1000:
+        fail(f"{path} holds only {len(instances)} instances")
+    return instances
+
+
+def read_places(path):
+    places = {}
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y in re.findall(
+            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section):
+        places[name.replace("\\", "")] = (master, int(x) / units, int(y) / units)
+    return places
+
+
+class Design:
+    def __init__(self, instances, functions):
+        self.functions = functions
+        self.instances = {name: (master, connections) for master, name, connections in instances}
+        self.driver = {}
+        self.loads = {}
+        for master, name, connections in instances:
+            outputs = functions.get(master, {})
+            for pin, net in connections.items():
+                if pin in outputs or pin in ("QN", "Q"):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.random = numpy.random.default_rng(SEED)
+        self.values = {}
+        self.biased = set()
+
+    def combinational(self, master):
+        return (master in self.functions and self.functions[master]
+                and not master.startswith(("SDF", "DFF", "ICG", "TIE")))
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.driver.get(current)
+            master = self.instances[source[0]][0] if source else None
+            if current.startswith("1'b"):
+                self.values[current] = numpy.full(PATTERNS, current.endswith("1"))
+                stack.pop()
+                continue
+            if source is None or not self.combinational(master):
+                probability = 0.12 if current in self.biased else 0.5
+                self.values[current] = self.random.random(PATTERNS) < probability
+                stack.pop()
+                continue
+            connections = self.instances[source[0]][1]
+            function = self.functions[master][source[1]]
+            pins = set(re.findall(r"[A-Za-z_]\w*", function))
+            missing = [connections[pin] for pin in pins
+                       if pin in connections and connections[pin] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            environment = {pin: self.values[connections[pin]] if pin in connections
+                           else numpy.zeros(PATTERNS, bool) for pin in pins}
+            self.values[current] = eval(python_expression(function), {}, environment)
+            stack.pop()
+        return self.values[net]
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: plan.py NETLIST.v DEF EDITS.tcl REPORT.txt")
+    netlist, def_path, edits_path, report_path = sys.argv[1:]
+    functions = read_functions()
+    instances = read_netlist(netlist)
+    places = read_places(def_path)
+    design = Design(instances, functions)
+    report = []
+
+    # registers by name
+    def register(fragment):
+        found = [name for name in design.instances if fragment in name
+                 and design.instances[name][0].startswith(("SDF", "DFF"))]
+        if len(found) != 1:
+            fail(f"register {fragment}: {len(found)} matches")
+        return found[0]
+
+    def output_net(name):
+        connections = design.instances[name][1]
+        net = connections.get("QN")
+        if net is None:
+            fail(f"{name} has no QN net")
+        return net
+
+    counters = {}
+    for s in range(SLICES):
+        bits = [register(f"u_registers.replay_count[{s}][{b}]$") for b in range(16)]
+        counters[s] = bits
+        for bit in bits:
+            design.biased.add(output_net(bit))
+    for name in design.driver:
+        design.value(name)
+
+    def state(name):
+        return ~design.value(output_net(name))
+
+    nets = [net for net in design.values if net in design.driver]
+
+    def find(target, label, required=True):
+        same = [net for net in nets if numpy.array_equal(design.values[net], target)]
+        inverse = [net for net in nets if numpy.array_equal(design.values[net], ~target)]
+        if target.all() or not target.any():
+            fail(f"{label}: the patterns never set it apart")
+        choice = (sorted(same, key=lambda n: (len(design.loads.get(n, [])) > 30, n)) or [None])[0]
+        choice_inverse = (sorted(inverse, key=lambda n: (len(design.loads.get(n, [])) > 30, n)) or [None])[0]
+        report.append(f"match {label}: {choice or '-'} (inverse {choice_inverse or '-'})")
+        if required and choice is None and choice_inverse is None:
+            print("\n".join(report))
+            fail(f"no net for {label}")
+        return choice, choice_inverse
+
+    reset = state(register("u_reset_sync.stage2"))
+    serve = state(register("u_request_sync.stage2")) ^ state(register("u_registers.answer_toggle"))
+    address = [state(register(f"u_cfg_front.hold_address[{i}]")) for i in range(6)]
+    write = state(register("u_cfg_front.hold_write$"))
+    replay_address = ~address[5] & ~address[4] & address[3]
+    write_replay = serve & write & replay_address
+    load_replay = serve & ~write & replay_address
+
+    # cells of the change, as (kind, {pin: signal}, output signal)
+    cells = []
+    signals = {}
+
+    def signal(name, positive, negative):
+        signals[name] = (positive, negative)
+
+    def need(name, polarity, group="counter"):
+        positive, negative = signals[name]
+        net = positive if polarity else negative
+        if net is not None:
+            return ("net", net)
+        other = negative if polarity else positive
+        if other is None:
+            fail(f"no net for {name}")
+        inverted = f"{name}_{'p' if polarity else 'n'}"
+        if inverted not in [cell[2] for cell in cells]:
+            cells.append(("inv", {"A": ("net", other)}, inverted, group))
+        return ("cell", inverted)
+
+    lost_flops = {}
+    for s in range(SLICES):
+        seen = state(register(f"u_registers.replay_seen[{s}]"))
+        full = numpy.ones(PATTERNS, bool)
+        for bit in counters[s]:
+            full &= state(bit)
+        decode = numpy.ones(PATTERNS, bool)
+        for i in range(3):
+            decode &= address[i] if (s >> i) & 1 else ~address[i]
+        seen_net = output_net(register(f"u_registers.replay_seen[{s}]"))
+        signal(f"seen{s}", find(seen, f"seen{s}", False)[0], seen_net)
+        signal(f"increment{s}", *find(seen & ~full, f"increment{s}"))
+        kill = find(~reset | (write_replay & decode), f"kill{s}", False)
+        if kill[0] or kill[1]:
+            signal(f"kill{s}", *kill)
+            kill_input = need(f"kill{s}", True)
+        else:
+            signal(f"clear{s}", *find(write_replay & decode, f"clear{s}"))
+            signal("reset", *find(reset, "reset"))
+            cells.append(("nand2", {"A": need("reset", True), "B": need(f"clear{s}", False)},
+                          f"kill{s}", "counter"))
+            kill_input = ("cell", f"kill{s}")
+        # ~(seen & full) = NAND2(seen, ~(seen & ~full))
+        cells.append(("nand2", {"A": need(f"seen{s}", True), "B": need(f"increment{s}", False)},
+                      f"set{s}_n", "counter"))
+        # D = ~kill & (lost | set) = AOI21(~lost, ~set, kill)
+        cells.append(("aoi21", {"A1": ("flop", f"lost{s}"), "A2": ("cell", f"set{s}_n"), "B": kill_input},
+                      f"lost{s}_next", "counter"))
+        cells.append(("flop", {"D": ("cell", f"lost{s}_next")}, f"lost{s}", "counter"))
+        lost_flops[s] = f"lost{s}"
+
+    # read: ~lost[address] by a tree of muxes, then into bit 16 of the read hold
+    for i in range(3):
+        signal(f"address{i}", *find(address[i], f"address{i}"))
+    level = [("flop", f"lost{s}") for s in range(SLICES)]
+    for i in range(3):
+        following = []
+        for k in range(0, len(level), 2):
+            output = f"select{i}_{k // 2}"
+            cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
+                                   "B1": need(f"address{i}", False, "read"), "B2": level[k]}, output, "read"))
+            following.append(("cell", output))
+        level = following
+    hold16 = register("u_registers.read_hold[16]")
+    old_data = design.instances[hold16][1]["D"]
+    signal("load_replay", *find(load_replay, "load_replay", False))
+    if signals["load_replay"] == (None, None):
+        # ~(load & a3 & ~a4 & ~a5) = NAND2(NOR2(~load, ~a3), ~a4 & ~a5)
+        signal("load", *find(serve & ~write, "load"))
+        signal("address3", *find(address[3], "address3"))
+        cells.append(("nor2", {"A": need("load", False, "read"), "B": need("address3", False, "read")},
+                      "load_address3", "read"))
+        high_zero = find(~address[4] & ~address[5], "high_zero", False)
+        if high_zero[0] or high_zero[1]:
+            signal("high_zero", *high_zero)
+            high_zero_input = need("high_zero", True, "read")
+        else:
+            for i in (4, 5):
+                signal(f"address{i}", *find(address[i], f"address{i}"))
+            cells.append(("nor2", {"A": need("address4", True, "read"), "B": need("address5", True, "read")},
+                          "high_zero", "read"))
+            high_zero_input = ("cell", "high_zero")
+        cells.append(("nand2", {"A": ("cell", "load_address3"), "B": high_zero_input},
+                      "load_replay_n", "read"))
+        load_input = ("cell", "load_replay_n")
+    else:
+        load_input = need("load_replay", False, "read")
+    cells.append(("inv", {"A": ("net", old_data)}, "hold16_data_n", "read"))
+    # (load & replay & lost) | old = OAI21(~(load & replay), ~lost, ~old)
+    cells.append(("oai21", {"A1": load_input, "A2": level[0], "B": ("cell", "hold16_data_n")},
+                  "hold16_data", "read"))
+
+    # the cells' function against the change, on the same patterns
+    lost_state = {f"lost{s}": design.random.random(PATTERNS) < 0.5 for s in range(SLICES)}
+    computed = {}
+    gate_functions = {
+        "inv": lambda p: ~p["A"],
+        "nand2": lambda p: ~(p["A"] & p["B"]),
+        "nor2": lambda p: ~(p["A"] | p["B"]),
+        "aoi21": lambda p: ~((p["A1"] & p["A2"]) | p["B"]),
+        "oai21": lambda p: ~((p["A1"] | p["A2"]) & p["B"]),
+        "ao22": lambda p: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]),
+    }
+
+    def evaluate(source):
+        kind, name = source
+        if kind == "net":
+            return design.value(name)
+        if kind == "flop":
+            return ~lost_state[name]
+        return computed[name]
+
+    for kind, pins, output, group in cells:
+        if kind == "flop":
+            continue
+        computed[output] = gate_functions[kind]({pin: evaluate(source) for pin, source in pins.items()})
+    select = sum((address[i].astype(int) << i) for i in range(3))
+    for s in range(SLICES):
+        seen = state(register(f"u_registers.replay_seen[{s}]"))
+        full = numpy.ones(PATTERNS, bool)
+        for bit in counters[s]:
+            full &= state(bit)
+        decode = select == s
+        expected = reset & ~(write_replay & decode) & (lost_state[f"lost{s}"] | (seen & full))
+        if not numpy.array_equal(computed[f"lost{s}_next"], expected):
+            fail(f"lost{s}: the planned cells differ from the change")
+    selected = numpy.choose(select, [lost_state[f"lost{s}"] for s in range(SLICES)])
+    expected = design.value(old_data) | (load_replay & selected)
+    if not numpy.array_equal(computed["hold16_data"], expected):
+        fail("read_hold[16]: the planned cells differ from the change")
+    report.append(f"function of the planned cells: equal to the change on {PATTERNS} patterns")
+
+    # spares
+    spares = {}
+    centres = {}
+    for name, (master, x, y) in places.items():
+        match = SPARE.match(name)
+        if match and master in KINDS:
+            cluster = int(match.group(1))
+            spares.setdefault((cluster, KINDS[master]), []).append(name)
+            centres.setdefault(cluster, []).append((x, y))
+    if not spares:
+        fail(f"no spare cells in {def_path}")
+    for cluster in centres:
+        points = centres[cluster]
+        centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for key in spares:
+        spares[key].sort()
+
+    def place_of(instance):
+        if instance not in places:
+            fail(f"{instance} is not in {def_path}")
+        return places[instance][1:]
+
+    def take(kind, near):
+        choices = sorted((((centres[c][0] - near[0]) ** 2 + (centres[c][1] - near[1]) ** 2) ** 0.5, c)
+                         for (c, k) in spares if k == kind and spares[(c, k)])
+        if not choices:
+            fail(f"no spare {kind} left")
+        distance, cluster = choices[0]
+        return spares[(cluster, kind)].pop(0), distance
+
+    # places: flops beside their counters, the read logic beside read_hold[16]
+    anchors = {}
+    for s in range(SLICES):
+        points = [place_of(bit) for bit in counters[s]]
+        anchors[f"counter{s}"] = (sum(p[0] for p in points) / 16, sum(p[1] for p in points) / 16)
+    anchors["read"] = place_of(hold16)
+    chosen = {}
+    used = []
+    for kind, pins, output, group in cells:
+        digits = re.findall(r"\d", output)
+        if group == "counter" and digits:
+            near = anchors[f"counter{digits[0]}"]
+        else:
+            near = anchors["read"]
+        instance, distance = take(kind, near)
+        chosen[output] = instance
+        used.append((output, kind, instance, distance))
+
+    lines = [
+        "# Connection edits of the metal change, written by flow/metal/plan.py",
+        "set eco_block [ord::get_db_block]",
+        "proc eco_net {name} {",
+        "  set net [$::eco_block findNet $name]",
+        "  if {$net eq \"NULL\"} {",
+        "    set net [odb::dbNet_create $::eco_block $name]",
+        "  }",
+        "  return $net",
+        "}",
+        "proc eco_connect {instance pin net} {",
+        "  set inst [$::eco_block findInst $instance]",
+        "  if {$inst eq \"NULL\"} {",
+        "    error \"no instance $instance\"",
+        "  }",
+        "  set iterm [$inst findITerm $pin]",
+        "  if {[$iterm getNet] ne \"NULL\"} {",
+        "    $iterm disconnect",
+        "  }",
+        "  $iterm connect [eco_net $net]",
+        "}",
+    ]
+    flop_outputs = {}
+    for kind, pins, output, group in cells:
+        if kind == "flop":
+            instance = chosen[output]
+            connections = design.instances.get(instance, (None, {}))[1]
+            net = connections.get("QN")
+            if net is None:
+                fail(f"spare flop {instance} has no QN net: is it on a scan chain?")
+            flop_outputs[output] = net
+
+    def resolve(source):
+        kind, name = source
+        if kind == "net":
+            return name
+        if kind == "flop":
+            return flop_outputs[name]
+        return f"eco_{name}"
+
+    for kind, pins, output, group in cells:
+        instance = chosen[output]
+        for pin, source in pins.items():
+            lines.append(f"eco_connect {{{instance}}} {pin} {{{resolve(source)}}}")
+        if kind != "flop":
+            pin = {"inv": "Y", "nand2": "Y", "aoi21": "Y", "oai21": "Y", "ao22": "Y", "nor2": "Y",
+                   "buf": "Y"}[kind]
+            lines.append(f"eco_connect {{{instance}}} {pin} {{eco_{output}}}")
+    lines.append(f"eco_connect {{{hold16}}} D {{eco_hold16_data}}")
+
+    # revision 0x02: bit 1 from its high tie
+    ties = [name for name in design.instances if name.startswith("u_revision") and "bit1_" in name]
+    low = [name for name in ties if name.endswith("bit1_low")]
+    high = [name for name in ties if name.endswith("bit1_high")]
+    if len(low) != 1 or len(high) != 1:
+        fail(f"revision bit 1 ties: {ties}")
+    bit_net = design.instances[low[0]][1].get("L")
+    if bit_net is None:
+        fail(f"{low[0]} drives no net")
+    lines.append(f"[[$eco_block findInst {{{low[0]}}}] findITerm L] disconnect")
+    lines.append(f"eco_connect {{{high[0]}}} H {{{bit_net}}}")
+
+    with open(edits_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # report
+    kinds = {}
+    for output, kind, instance, distance in used:
+        kinds[kind] = kinds.get(kind, 0) + 1
+    report.append("")
+    report.append("cells of the change: " + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
+    for output, kind, instance, distance in used:
+        report.append(f"  {output:20s} {kind:6s} {instance:24s} {distance:6.1f} um from its anchor")
+    report.append(f"revision bit 1: net {bit_net} from {low[0]} to {high[0]}")
+    left = {}
+    for (cluster, kind), names in spares.items():
+        if centres[cluster][1] < 19.016:
+            left[kind] = left.get(kind, 0) + len(names)
+    report.append("spares left in the south strip's clusters: " + ", ".join(f"{k} {v}" for k, v in sorted(left.items())))
+    with open(report_path, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()
