@@ -230,6 +230,25 @@ def main():
             cells.append(("inv", {"A": ("net", other)}, inverted, group))
         return ("cell", inverted)
 
+    def and_tree(terms, polarity, output, group="counter"):
+        """AND of the terms (polarity True) or its inverse, of NAND2 and NOR2."""
+        if len(terms) == 1:
+            if output is None:
+                return need(terms[0], polarity, group)
+            cells.append(("inv", {"A": need(terms[0], not polarity, group)}, output, group))
+            return ("cell", output)
+        half = (len(terms) + 1) // 2
+        name = output or f"{'and' if polarity else 'nand'}_{'_'.join(terms)}"
+        if polarity:
+            left = and_tree(terms[:half], False, None, group)
+            right = and_tree(terms[half:], False, None, group)
+            cells.append(("nor2", {"A": left, "B": right}, name, group))
+        else:
+            left = and_tree(terms[:half], True, None, group)
+            right = and_tree(terms[half:], True, None, group)
+            cells.append(("nand2", {"A": left, "B": right}, name, group))
+        return ("cell", name)
+
     lost_flops = {}
     for s in range(SLICES):
         seen = state(register(f"u_registers.replay_seen[{s}]"))
@@ -241,7 +260,7 @@ def main():
             decode &= address[i] if (s >> i) & 1 else ~address[i]
         seen_net = output_net(register(f"u_registers.replay_seen[{s}]"))
         signal(f"seen{s}", find(seen, f"seen{s}", False)[0], seen_net)
-        signal(f"increment{s}", *find(seen & ~full, f"increment{s}"))
+        increment = find(seen & ~full, f"increment{s}", False)
         kill = find(~reset | (write_replay & decode), f"kill{s}", False)
         if kill[0] or kill[1]:
             signal(f"kill{s}", *kill)
@@ -252,9 +271,54 @@ def main():
             cells.append(("nand2", {"A": need("reset", True), "B": need(f"clear{s}", False)},
                           f"kill{s}", "counter"))
             kill_input = ("cell", f"kill{s}")
-        # ~(seen & full) = NAND2(seen, ~(seen & ~full))
-        cells.append(("nand2", {"A": need(f"seen{s}", True), "B": need(f"increment{s}", False)},
-                      f"set{s}_n", "counter"))
+        # ~(seen & full) as a NAND-NOR tree over seen and the fewest terms
+        # whose AND is the full counter: ~(seen & ~full), full, or a run of
+        # low bits and a run of high bits that the counter's own logic gives,
+        # with single bits from the flops between them
+        if increment[0] or increment[1]:
+            signal(f"not_increment{s}", increment[1], increment[0])
+            terms = [f"not_increment{s}"]
+        else:
+            whole = find(full, f"full{s}", False)
+            if whole[0] or whole[1]:
+                signal(f"full{s}", *whole)
+                terms = [f"full{s}"]
+            else:
+                runs = {}
+                for split in range(1, 16):
+                    low = numpy.ones(PATTERNS, bool)
+                    for bit in counters[s][:split]:
+                        low &= state(bit)
+                    nets_low = find(low, f"count{s}[{split - 1}:0] all ones", False)
+                    if nets_low[0] or nets_low[1]:
+                        runs[("low", split)] = nets_low
+                    high = numpy.ones(PATTERNS, bool)
+                    for bit in counters[s][split:]:
+                        high &= state(bit)
+                    nets_high = find(high, f"count{s}[15:{split}] all ones", False)
+                    if nets_high[0] or nets_high[1]:
+                        runs[("high", split)] = nets_high
+                best = None
+                for low_end in [0] + [k for (side, k) in runs if side == "low"]:
+                    for high_start in [16] + [k for (side, k) in runs if side == "high"]:
+                        if high_start < low_end:
+                            continue
+                        count = (low_end > 0) + (high_start < 16) + (high_start - low_end)
+                        if best is None or count < best[0]:
+                            best = (count, low_end, high_start)
+                _, low_end, high_start = best
+                terms = []
+                if low_end:
+                    signal(f"count{s}_low", *runs[("low", low_end)])
+                    terms.append(f"count{s}_low")
+                if high_start < 16:
+                    signal(f"count{s}_high", *runs[("high", high_start)])
+                    terms.append(f"count{s}_high")
+                for bit in range(low_end, high_start):
+                    signal(f"count{s}_{bit}", None, output_net(counters[s][bit]))
+                    terms.append(f"count{s}_{bit}")
+                report.append(f"slice {s}: full counter from {len(terms)} terms")
+        and_tree([f"seen{s}"] + terms, False, f"set{s}_n")
         # D = ~kill & (lost | set) = AOI21(~lost, ~set, kill)
         cells.append(("aoi21", {"A1": ("flop", f"lost{s}"), "A2": ("cell", f"set{s}_n"), "B": kill_input},
                       f"lost{s}_next", "counter"))
