@@ -77,8 +77,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Tie cells and nets left without loads by the old scan outputs go.
+# The spare clusters' ties and the revision ties stay, though some have
+# their outputs open on purpose.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [regexp {^(spare_|u_revision)} [$inst getName]]} {
     continue
   }
   set used 0

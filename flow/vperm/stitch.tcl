@@ -141,8 +141,10 @@ foreach inst [$block getInsts] {
 }
 
 # Tie cells and nets left without loads go.
+# The spare clusters' ties and the revision ties stay, though some have
+# their outputs open on purpose.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [regexp {^(spare_|u_revision)} [$inst getName]]} {
     continue
   }
   set used 0
