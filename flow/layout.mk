@@ -40,7 +40,7 @@ $(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,$(SLICE_SETUP)) $(call conte
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,$(SLICE_FLOORPLAN_SCRIPT),floorplan,$(if $(SLICE_BASE_FLOORPLAN),BASE_FLOORPLAN=$(abspath $(SLICE_BASE_FLOORPLAN))))
 
-$(SLICE_PLACE): $(SLICE_FLOORPLAN) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/place.tcl) \
+$(SLICE_PLACE): $(SLICE_FLOORPLAN) $(call content,$(SLICE_SDC)) $(call content,$(SLICE_SETUP)) $(call content,flow/vperm_slice/place.tcl) $(call content,flow/lib/spares.tcl) \
 		$(call content,flow/scan/stitch.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call slice_layout,flow/vperm_slice/place.tcl,place)

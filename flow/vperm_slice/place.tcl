@@ -8,9 +8,12 @@ file mkdir $reports
 check_macros $macro_master
 check_supplies {VDD VSS}
 
-# first placement and scan chains
+# first placement, spare cells and scan chains
 set placement_density 0.65
 global_placement -skip_io -density $placement_density
+set spare_cluster_count 18
+set spare_distance_bound_um 21
+source $flow_dir/lib/spares.tcl
 set scan_chain_count 8
 set scan_stripe_count 16
 set scan_in_format {scan_in[%d]}
