@@ -48,7 +48,7 @@ $(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(call conten
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,$(TOP_FLOORPLAN_SCRIPT),floorplan,$(if $(TOP_BASE_FLOORPLAN),BASE_FLOORPLAN=$(abspath $(TOP_BASE_FLOORPLAN))))
 
-$(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/place.tcl) \
+$(TOP_PLACE): $(TOP_FLOORPLAN) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIB) $(call content,$(TOP_SETUP)) $(call content,flow/vperm/place.tcl) $(call content,flow/lib/spares.tcl) \
 		$(call content,flow/vperm/stitch.tcl) $(call content,flow/scan/nets.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/place.tcl,place)

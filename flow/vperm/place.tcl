@@ -62,9 +62,51 @@ foreach inst [$block getInsts] {
 }
 puts "west port registers held in the west strip: $west_registers, $west_cells cells with their muxes and inverters"
 
-# first placement and scan chains
+# first placement, spare cells and scan chains
 set placement_density 0.60
 global_placement -skip_io -density $placement_density
+set spare_cluster_count 20
+set spare_distance_bound_um 60
+source $flow_dir/lib/spares.tcl
+
+# Each revision bit's two ties stand side by side, fixed where the placer
+# put the driving one, so that a metal change moves the bit's net only a
+# site over. The stitch keeps the open one by name.
+set revision_ties {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set pair {}
+  foreach value {low high} {
+    set inst [$block findInst u_revision/bit${bit}_$value]
+    if {$inst eq "NULL"} {
+      error "no revision tie u_revision/bit${bit}_$value"
+    }
+    set net [[$inst findITerm [expr {$value eq "low" ? "L" : "H"}]] getNet]
+    set driving [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+    lappend pair [list $driving $inst]
+    lappend revision_ties [$inst getName]
+  }
+  set pair [lsort -integer -decreasing -index 0 $pair]
+  if {[lindex $pair 0 0] != 1 || [lindex $pair 1 0] != 0} {
+    error "revision bit $bit needs one driving and one open tie"
+  }
+  set driver [lindex $pair 0 1]
+  set open [lindex $pair 1 1]
+  set driver_width [[$driver getMaster] getWidth]
+  set width [expr {$driver_width + [[$open getMaster] getWidth]}]
+  set site [spare_free_site {*}[spare_centre $driver] $width]
+  if {$site eq ""} {
+    error "no free site for revision bit $bit"
+  }
+  lassign $site distance left bottom orient
+  foreach inst [list $driver $open] offset [list 0 $driver_width] {
+    $inst setOrient $orient
+    $inst setLocation [expr {$left + $offset}] $bottom
+    $inst setPlacementStatus FIRM
+  }
+  dict lappend spare_taken $bottom [list $left [expr {$left + $width}]]
+}
+set_dont_touch [get_cells $revision_ties]
+puts "revision ties: [llength $revision_ties] fixed in pairs"
 set scan_chain_count 8
 set scan_stripe_count 16
 source $flow_dir/vperm/stitch.tcl
