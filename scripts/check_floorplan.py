@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Holds the placed vperm_slice and the flow's settings to the floorplan and scan targets."""
+"""Holds the placed vperm_slice and the flow's settings to the floorplan, scan and spare-cell targets."""
 
 import argparse
 import os
 import re
 import sys
 from pathlib import Path
+
+import spare_rule
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -107,7 +109,8 @@ def netlist_area(path, sizes):
 
 def check(args, checks):
     sizes = read_sizes()
-    die, components, pins, nets, special_layers = read_def(Path(args.build) / "place/vperm_slice.def")
+    def_path = Path(args.build) / "place/vperm_slice.def"
+    die, components, pins, nets, special_layers = read_def(def_path)
     width, height = die[2] - die[0], die[3] - die[1]
     macro_width, macro_height = sizes[MACRO]
     macros = {name: c for name, c in components.items() if c[0] == MACRO}
@@ -234,6 +237,16 @@ def check(args, checks):
                  f"{CHAIN_COUNT} chains from scan_in to scan_out, lengths {lengths}")
     checks.judge("scan.balance", min(lengths) > 0 and max(lengths) - min(lengths) <= 1, f"lengths within one flop: {min(lengths)} to {max(lengths)}")
     checks.judge("scan.coverage", len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
+
+    # spare cells
+    design, placed, connections = spare_rule.read_connections(def_path)
+    keepouts = [(macro_name, (macro_x - halo, macro_y - halo, macro_x + macro_width + halo, macro_y + macro_height + halo))
+                for macro_name, macro_x, macro_y, _ in banks.values()]
+    clusters = spare_rule.judge_layout(checks.judge, design, placed, sizes, keepouts, len(placed))
+    pin_nets = {term: net for net, terms in connections.items() for term in terms}
+    masters = {name: c[0] for name, c in placed.items()}
+    spare_rule.judge_connections(checks.judge, clusters, connections, pin_nets,
+                                 lambda inst, pin: spare_rule.trace_port(connections, pin_nets, masters, inst, pin))
 
     # routing layers
     signal = tcl_setting(ROOT / "flow/vperm_slice/setup.tcl", "signal_layers") or ""

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Holds the placed vperm and the flow's settings to the floorplan, grid and scan targets."""
+"""Holds the placed vperm and the flow's settings to the floorplan, grid, scan and spare-cell targets."""
 
 import argparse
 import os
 import re
 import sys
 from pathlib import Path
+
+import spare_rule
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -150,7 +152,8 @@ class Checks:
 def check(args, checks):
     sizes = read_sizes()
     slice_width, slice_height, obstructions = read_slice_lef(args.slice_lef)
-    die, components, pins, nets, special = read_def(Path(args.build) / "place/vperm.def")
+    def_path = Path(args.build) / "place/vperm.def"
+    die, components, pins, nets, special = read_def(def_path)
     width, height = die[2] - die[0], die[3] - die[1]
 
     # outline
@@ -413,6 +416,20 @@ def check(args, checks):
     wrong = [f"{inst} on chain {chain} clocked by {clock_port(inst)}" for inst, chain in on_chain.items()
              if clock_port(inst) != ("cfg_clk" if chain == CHAIN_COUNT else "clk")]
     checks.judge("scan.clocks", not wrong, f"clk flops on chains 0 to {CHAIN_COUNT - 1}, cfg_clk flops on chain {CHAIN_COUNT}: {len(wrong)} wrong {wrong[:2]}")
+
+    # spare cells
+    # The placed netlist has no clock tree yet, so each spare flop's clock
+    # is the clk port's own net.
+    design, placed, connections = spare_rule.read_connections(def_path)
+    keepouts = [(f"u_slice_{index}", box) for index, box in boxes.items()]
+    clusters = spare_rule.judge_layout(checks.judge, design, placed, sizes, keepouts, len(placed))
+    pin_nets = {term: net for net, terms in connections.items() for term in terms}
+    masters = {name: c[0] for name, c in placed.items()}
+    spare_rule.judge_connections(checks.judge, clusters, connections, pin_nets,
+                                 lambda inst, pin: spare_rule.trace_port(connections, pin_nets, masters, inst, pin))
+    off_chain = sorted(name for cells in clusters.values() for name, (kind, _) in cells.items()
+                       if kind == "flop" and on_chain.get(name, CHAIN_COUNT) >= CHAIN_COUNT)
+    checks.judge("spares.chains", not off_chain, f"spare flops on the clk chains 0 to {CHAIN_COUNT - 1}: {len(off_chain)} off them {off_chain[:3]}")
 
 
 def main():
