@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Holds a layout's DEF to the frozen frame of the base floorplan's DEF."""
+"""Holds a layout's DEF to the frozen frame of the base floorplan's DEF and to the spare-cell rule."""
 
 import argparse
+import os
 import sys
 from collections import Counter
 from pathlib import Path
+
+import spare_rule
+
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 
 SUPPLY_NETS = ("VDD", "VSS")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -618,6 +623,23 @@ def compare(base, final, report):
                 [f"{via} differs" for via in differ[:3]])
 
 
+def check_spares(final, report):
+    """The spare rule on the final layout, whose clusters may stand
+    elsewhere than the base's."""
+    units = final["units"]
+    places = {}
+    for name, entry in final["components"].items():
+        name = name.replace("\\", "")
+        if entry["place"] is None:
+            places[name] = (entry["master"], None, None, entry["status"])
+        else:
+            x, y, orient = entry["place"]
+            places[name] = (entry["master"], x / units, y / units, entry["status"])
+    sizes = spare_rule.read_kit_sizes(KIT_LEF)
+    spare_rule.judge_layout(lambda name, passed, text: report.rule(name.replace("spares.", "SPARES ").upper(), passed, text),
+                            final.get("design"), places, sizes)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="DEF of the base floorplan")
@@ -641,6 +663,10 @@ def main():
 
     report = Report()
     compare(*layouts, report)
+    try:
+        check_spares(layouts[1], report)
+    except (KeyError, TypeError, ValueError) as error:
+        report.rule("SPARES", False, f"{type(error).__name__}: {error}")
     passed = report.rules - report.failures
     print(f"check_frame: {report.rules} rules, {passed} passed, {report.failures} failed")
     return 1 if report.failures else 0
