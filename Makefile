@@ -62,8 +62,8 @@ signoff-top: signoff-slice top-final top-eco
 	$(call signoff_run,vperm)
 
 # the project's own checks on the layouts of both revisions
-own-checks: xcheck scan-shift flat-timing targets final-check final-xcheck final-scan-shift \
-	final-flat-timing final-targets
+own-checks: xcheck scan-shift flat-timing targets tie-check final-check final-tie-check final-xcheck \
+	final-scan-shift final-flat-timing final-targets
 
 # Pictures of the routed layouts: the README's of the top, with its supply
 # straps, at 0.25 um a pixel, and the plan's of the slice. The PNGs in

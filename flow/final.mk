@@ -10,7 +10,7 @@ FINAL_SLICE_BUILD := $(FINAL_DIR)/vperm_slice
 FINAL_TOP_BUILD := $(FINAL_DIR)/vperm
 
 .PHONY: final-src final-rtl final-synth final-synth-slice final-synth-top final-slice final-top \
-	final-top-views final-check signoff-final signoff-slice-final signoff-top-final final-xcheck final-scan-shift \
+	final-top-views final-check final-tie-check signoff-final signoff-slice-final signoff-top-final final-xcheck final-scan-shift \
 	final-flat-timing final-flat-arrival final-targets final-hold-groups final-west-leaves final-macro-clock final-boundary-hold
 
 # patched sources
@@ -64,10 +64,14 @@ final-top-views: final-top
 	$(FINAL_TOP_MAKE) top-views
 
 # The final layouts keep the base's frame: outline, rows, tracks, pins,
-# macros, taps and the supply wiring.
+# macros, taps and the supply wiring. Their spare clusters follow the rule
+# anew, wherever they stand.
 final-check:
 	python3 scripts/check_frame.py $(SLICE_BUILD)/floorplan/vperm_slice.def $(FINAL_SLICE_BUILD)/final/vperm_slice.def
 	python3 scripts/check_frame.py $(TOP_BUILD)/floorplan/vperm.def $(FINAL_TOP_BUILD)/final/final.def
+
+final-tie-check:
+	python3 scripts/check_ties.py $(FINAL_SLICE_BUILD)/final/vperm_slice.def $(FINAL_TOP_BUILD)/eco/final.def
 
 # sign-off of the final revision
 signoff-final: signoff-slice-final signoff-top-final

@@ -51,6 +51,11 @@ flat-arrival:
 		echo "port drivers: $$drivers"; grep '^ARRIVAL' $(CHECKS_DIR)/flat_arrival_$$drivers.log || exit 1; \
 	done
 
+# the spare clusters' ties and the top's revision ties in the routed layouts
+.PHONY: tie-check
+tie-check:
+	python3 scripts/check_ties.py $(SLICE_BUILD)/final/vperm_slice.def $(TOP_BUILD)/eco/final.def
+
 # targets that the sign-off command does not measure
 targets:
 	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(BUILD_DIR)/vperm \
