@@ -212,7 +212,9 @@ SIGNOFF_RECORD=1` writes runs/signoff.csv instead of applying the release
 bars, which compare with it. Other targets: `make slice-final slice-views`
 and `make top-final top-eco` build the base's levels, `make final-slice` and
 `make final-top` the final revision's, `make final-check` compares the final
-layouts with the base's floorplans, `make handoff` gathers the hand-off
+layouts with the base's floorplans and holds their spare clusters to the
+rule, `make tie-check` and `make final-tie-check` count the spare clusters'
+ties and the top's revision ties in the routed layouts, `make handoff` gathers the hand-off
 views of both revisions in `build/handoff/base/` and `build/handoff/final/`
 and checks that their LEF pins are the same, `make flat-arrival` and `make
 final-flat-arrival` print the mean clock arrival by register group, `make
