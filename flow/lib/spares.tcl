@@ -1,6 +1,5 @@
-# Spare-cell clusters, placed among the registers after the first global
-# placement and before the scan stitch. The level sets spare_cluster_count
-# and spare_distance_bound_um before sourcing this file.
+# Spare-cell clusters among the registers, for spare_cluster_count and
+# spare_distance_bound_um of the level
 
 set block [ord::get_db_block]
 set db [ord::get_db]
