@@ -64,7 +64,7 @@ def check(path, checks):
             name = f"u_revision/bit{bit}_{value}"
             entry = components.get(name)
             if entry is None or entry[0] != TIE_MASTERS[value] or entry[1] is None:
-                wrong.append(f"{name} is {entry[0] if entry else 'missing'}")
+                wrong.append(f"{name} is {entry[0]}" if entry else f"{name} missing")
                 continue
             found += 1
             pair[value] = (name, entry, bool(loads(name, TIE_PINS[value])))
