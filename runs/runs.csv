@@ -60,3 +60,7 @@ release_1_1,slice_signoff,0.106,0.000,0.012,,0,2842
 release_1_1,top_signoff,0.089,0.000,0.011,,0,2903
 release_1_1,final_slice_signoff,0.054,0.000,0.006,,0,3040
 release_1_1,final_top_signoff,0.109,0.000,0.008,,0,2933
+spare_cells,slice_route,0.063,0.000,0.015,,0,
+spare_cells,top_eco,0.035,0.000,0.012,,0,
+spare_cells,final_slice_route,0.048,0.000,0.014,,0,
+spare_cells,final_top_eco,0.085,0.000,0.010,,0,
