@@ -13,14 +13,15 @@ include flow/metal_rtl.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci doc-picture model signoff signoff-slice signoff-top own-checks bench-slice bench-top bench-final early-slice early-top names handoff
+.PHONY: all ci doc-picture model signoff signoff-slice signoff-top signoff-metal own-checks bench-slice bench-top bench-final \
+	bench-metal early-slice early-top names handoff
 
 all: slice-place synth-top
 
-# checks run on every landing, the final revision's bench and reset check
-# included
+# checks run on every landing, the final revision's and the metal change's
+# benches and reset checks included
 ci: names xcheck bench-slice bench-top slice-place slice-check equiv early-slice early-top \
-	final-xcheck bench-final
+	final-xcheck bench-final metal-xcheck bench-metal
 
 names:
 	sh tools/check_names.sh
@@ -34,6 +35,9 @@ bench-top:
 bench-final: final-src
 	signoff run signoff/vperm_final.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_final
 
+bench-metal: metal-src
+	signoff run signoff/vperm_metal.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_metal
+
 early-slice: slice-place
 	signoff run signoff/vperm_slice.toml --early $(SLICE_BUILD)/place/vperm_slice.def -j 4 --out $(BUILD_DIR)/signoff/ci/vperm_slice.early
 
@@ -44,16 +48,17 @@ early-top: synth-top
 model:
 	$(MAKE) -C model model
 
-# Whole sign-off of both revisions: each level built to GDS, the top's ECO
-# included, the command on each configuration (slices first), then the
-# project's own checks. A configuration with no row in signoff/pending runs
+# Whole sign-off of both revisions and of the base changed in metal: each
+# level built to GDS, the top's ECO included, the metal change on the base
+# top's last database, the command on each configuration (slices first),
+# then the project's own checks. A configuration with no row in signoff/pending runs
 # with the release bars, which compare its figures with runs/signoff.csv.
 # SIGNOFF_RECORD=1 writes that record in place of the release bars.
 SIGNOFF_JOBS ?= 7
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
 	$(if $(SIGNOFF_RECORD),--record,$(if $(shell grep -q '^$(1):' signoff/pending 2>/dev/null && echo pending),,--release))
 
-signoff: signoff-slice signoff-top signoff-final
+signoff: signoff-slice signoff-top signoff-metal signoff-final
 	$(MAKE) own-checks
 
 signoff-slice: slice-final slice-views
@@ -62,9 +67,12 @@ signoff-slice: slice-final slice-views
 signoff-top: signoff-slice top-final top-eco
 	$(call signoff_run,vperm)
 
+signoff-metal: signoff-slice metal-final metal-synth metal-src
+	$(call signoff_run,vperm_metal)
+
 # the project's own checks on the layouts of both revisions
 own-checks: xcheck scan-shift flat-timing targets tie-check final-check final-tie-check final-xcheck \
-	final-scan-shift final-flat-timing final-targets
+	final-scan-shift final-flat-timing final-targets metal-xcheck metal-scan-shift metal-flat-timing metal-targets
 
 # Pictures of the routed layouts: the README's of the top, with its supply
 # straps, at 0.25 um a pixel, and the plan's of the slice. The PNGs in

@@ -7,7 +7,8 @@ and the design carries its fix. R11 was found while the slice's port table
 was written, and R12 to R14 while the plan's figures were derived. R15 to
 R18 come from a second review of the plan, after the first full layout, and
 R19 to R23 from a review of the hold padding of release 1.0, before release
-1.1. The
+1.1, and R24 to R28 from a review of the spare cells and the metal change
+of release 1.2. The
 figures in the failing cases are the review's estimates, since no flow or
 simulation had run. Figures in the fixes are measured, and each names the
 run record or document that gives it.
@@ -304,3 +305,59 @@ run record or document that gives it.
      - runs/hold_recovery.rst (the macros' clock against the registers',
        the cells left on the register file inputs); sign-off of both
        slices and flat timing (runs/release_1_1.rst)
+   * - R24
+     - The top routes signals on M2 to M7 and clocks on M4 to M7. An
+       incremental detailed route on a routed database also moves
+       neighbouring wires and clock trunks, whatever their wire type:
+       release 1.1's first base ECO ended with spacing violations on M2 to
+       M7. Sign-off's frozen check compares every shape on a held layer,
+       so one moved trunk segment on M5 fails it.
+     - high
+     - Held masks: in a scratch session from the patched DEF every other
+       net is special, only the changed nets are routed, on M4 and below,
+       and their wiring is spliced into the patched DEF (plan, "How a metal
+       change is made"). M5 to M7 with V4 to V6 are held in
+       ``vperm_metal``'s frozen table without exception.
+     - ``vperm_metal``'s frozen check (``base_layers`` and the held layers)
+   * - R25
+     - The locked final bench patch accepts only revisions 0x00 and 0x01
+       and compares ``ID`` with that after reset, so a final revision
+       reading 0x03 fails every run.
+     - high
+     - The final revision keeps 0x01 and gains the flag in its RTL, since
+       it has not shipped; the base with the change reads 0x02, which the
+       change's bench patch expects.
+     - the final revision's bench (``eco/tb.patch`` and
+       ``eco/final_lost_tb.patch``) and ``vperm_metal``'s bench
+       (``eco/metal_tb.patch``)
+   * - R26
+     - Both stitch scripts remove every tie cell whose net has no other
+       terminal. The open tie beside each revision bit, and the spares'
+       ties, would go at the first placement, and a later metal change
+       would then need a new cell, which the base layers forbid.
+     - medium
+     - The cleanup spares the revision wrapper's ties and the spare
+       clusters' ties by name, and a check counts them in each routed
+       database.
+     - ``make tie-check`` and ``make final-tie-check``, seen to fail on
+       release 1.1's layouts
+   * - R27
+     - Scan enable is connected at the scan swap and the stitch takes only
+       scan flops with an open scan input. A spare flop with every input
+       tied is never stitched, and one with scan enable tied low loads its
+       data in shift, so every bit behind it reads constant.
+     - medium
+     - Spare flops are scan flops created after the swap and before the
+       stitch, with scan enable on ``scan_en``, the scan input left to the
+       stitch, only the data input tied and the clock on ``clk``.
+     - scan shift through every chain on the base, the final revision and
+       ``vperm_metal`` (``make scan-shift``, ``make final-scan-shift``,
+       ``make metal-scan-shift``), with the spare flops on the chains
+   * - R28
+     - No slice pin can carry revision bits to ``ID``, and the slice's
+       pins are frozen, so revision bits in the slice would be cells
+       without a function.
+     - low
+     - Revision bits in the top only; a metal change to a slice also sets
+       a bit of the top's revision.
+     - Interface of vperm, "Revisions"

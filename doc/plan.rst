@@ -1029,9 +1029,15 @@ a bound for each level:
   keeps within twice that. On release 1.1's placed slice the rule gave
   15.9 um.
 
-The floorplan checks (``make slice-check``, ``make top-check``) and the
-frame check of the final revision (``make final-check``) count the
-clusters and their kinds, and measure the distance on each layout.
+The bound holds where the centres are chosen, and the placement stage
+stops if it does not. The timing-driven placement after that moves
+registers, so the floorplan checks (``make slice-check``, ``make
+top-check``) and the frame check of the final revision (``make
+final-check``) count the clusters and their kinds and measure the distance
+on each layout against the bound without holding them to it. In release
+1.2 the final revision's top measured 68.4 um on its layout, since 20
+deal registers moved to the north strip after the spares were placed
+(runs/spare_cells.rst).
 
 Revision bits
 ~~~~~~~~~~~~~

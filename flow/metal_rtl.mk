@@ -48,3 +48,20 @@ $(METAL_TOP_BUILD)/plan/edits.tcl: $(TOP_ECO) $(call content,flow/metal/plan.py)
 # four-state power-up and reset of the patched RTL
 metal-xcheck: $(METAL_SRC)/applied
 	$(MAKE) xcheck XCHECK_DIR=$(METAL_DIR)/xcheck XCHECK_RTL=$(METAL_SRC)/rtl
+
+# own checks of the metal change, on its sign-off run: scan shift through
+# every chain with the base's slices, flat timing in both modes, targets
+METAL_SIGNOFF_OUT := $(BUILD_DIR)/signoff/vperm_metal
+
+.PHONY: metal-scan-shift metal-flat-timing metal-targets
+
+metal-scan-shift:
+	$(MAKE) scan-shift CHECKS_DIR=$(METAL_DIR)/own-checks SCAN_TOP_NETLIST=$(METAL_SIGNOFF_OUT)/layout/final.v
+
+metal-flat-timing:
+	$(MAKE) flat-timing CHECKS_DIR=$(METAL_DIR)/own-checks \
+		FLAT_TOP_NETLIST=$(METAL_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics
+
+metal-targets:
+	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(METAL_TOP_BUILD) \
+		--slice-report $(BUILD_DIR)/signoff/vperm_slice/report.json --top-report $(METAL_SIGNOFF_OUT)/report.json

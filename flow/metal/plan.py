@@ -5,7 +5,10 @@ Reads the routed netlist and DEF of the base top, finds the nets that the
 change needs by their logic function, and writes the connection edits that
 wire spare cells into the design (eco/metal_rtl.patch gives the RTL).
 
-    plan.py NETLIST.v DEF EDITS.tcl REPORT.txt
+    plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID]
+
+AVOID lists spare instances, one a line, that an earlier round could not
+route to; the plan takes none of them.
 """
 
 import glob
@@ -18,6 +21,7 @@ import numpy
 
 SLICES = 8
 PATTERNS = 64 * 64
+BUFFER_UM = 30
 SEED = 1
 
 # spare kinds by master
@@ -94,6 +98,21 @@ def read_places(path):
     return places
 
 
+def read_upper_nets(path, layers=("M5", "M6", "M7", "M8", "M9")):
+    """Nets with wiring on the held layers: the change must not reroute them."""
+    upper = set()
+    with open(path) as handle:
+        text = handle.read()
+    start = text.index("\nNETS ")
+    section = text[start:text.index("\nEND NETS", start)]
+    pattern = re.compile(r"(?:ROUTED|NEW) (\S+)")
+    for entry in section.split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0].replace("\\", "")
+        if any(layer in layers for layer in pattern.findall(entry)):
+            upper.add(name)
+    return upper
+
+
 class Design:
     def __init__(self, instances, functions):
         self.functions = functions
@@ -151,14 +170,19 @@ class Design:
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: plan.py NETLIST.v DEF EDITS.tcl REPORT.txt")
-    netlist, def_path, edits_path, report_path = sys.argv[1:]
+    if len(sys.argv) not in (5, 6):
+        fail("usage: plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID]")
+    netlist, def_path, edits_path, report_path = sys.argv[1:5]
+    avoid = set()
+    if len(sys.argv) == 6:
+        with open(sys.argv[5]) as handle:
+            avoid = {line.strip() for line in handle if line.strip()}
     functions = read_functions()
     instances = read_netlist(netlist)
     places = read_places(def_path)
     design = Design(instances, functions)
-    report = []
+    upper = read_upper_nets(def_path)
+    report = [f"nets with wiring on M5 and above, never tapped: {len(upper)}"]
 
     # registers by name
     def register(fragment):
@@ -187,7 +211,7 @@ def main():
     def state(name):
         return ~design.value(output_net(name))
 
-    nets = [net for net in design.values if net in design.driver]
+    nets = [net for net in design.values if net in design.driver and net not in upper]
 
     def find(target, label, required=True):
         same = [net for net in nets if numpy.array_equal(design.values[net], target)]
@@ -258,17 +282,27 @@ def main():
         decode = numpy.ones(PATTERNS, bool)
         for i in range(3):
             decode &= address[i] if (s >> i) & 1 else ~address[i]
-        seen_net = output_net(register(f"u_registers.replay_seen[{s}]"))
-        signal(f"seen{s}", find(seen, f"seen{s}", False)[0], seen_net)
+        signal(f"seen{s}", *find(seen, f"seen{s}"))
         increment = find(seen & ~full, f"increment{s}", False)
         kill = find(~reset | (write_replay & decode), f"kill{s}", False)
         if kill[0] or kill[1]:
             signal(f"kill{s}", *kill)
             kill_input = need(f"kill{s}", True)
         else:
-            signal(f"clear{s}", *find(write_replay & decode, f"clear{s}"))
+            # ~reset | clear = NAND2(reset, ~clear), where the clear may be
+            # NAND2(write_replay, decode)
             signal("reset", *find(reset, "reset"))
-            cells.append(("nand2", {"A": need("reset", True), "B": need(f"clear{s}", False)},
+            clear = find(write_replay & decode, f"clear{s}", False)
+            if clear[0] or clear[1]:
+                signal(f"clear{s}", *clear)
+                clear_input = need(f"clear{s}", False)
+            else:
+                signal("write_replay", *find(write_replay, "write_replay"))
+                signal(f"decode{s}", *find(decode, f"decode{s}"))
+                cells.append(("nand2", {"A": need("write_replay", True), "B": need(f"decode{s}", True)},
+                              f"clear{s}_n", "counter"))
+                clear_input = ("cell", f"clear{s}_n")
+            cells.append(("nand2", {"A": need("reset", True), "B": clear_input},
                           f"kill{s}", "counter"))
             kill_input = ("cell", f"kill{s}")
         # ~(seen & full) as a NAND-NOR tree over seen and the fewest terms
@@ -315,7 +349,7 @@ def main():
                     signal(f"count{s}_high", *runs[("high", high_start)])
                     terms.append(f"count{s}_high")
                 for bit in range(low_end, high_start):
-                    signal(f"count{s}_{bit}", None, output_net(counters[s][bit]))
+                    signal(f"count{s}_{bit}", *find(state(counters[s][bit]), f"count{s}[{bit}]"))
                     terms.append(f"count{s}_{bit}")
                 report.append(f"slice {s}: full counter from {len(terms)} terms")
         and_tree([f"seen{s}"] + terms, False, f"set{s}_n")
@@ -339,6 +373,8 @@ def main():
         level = following
     hold16 = register("u_registers.read_hold[16]")
     old_data = design.instances[hold16][1]["D"]
+    if old_data in upper:
+        fail(f"the data net of {hold16}, {old_data}, has wiring on M5 or above")
     signal("load_replay", *find(load_replay, "load_replay", False))
     if signals["load_replay"] == (None, None):
         # ~(load & a3 & ~a4 & ~a5) = NAND2(NOR2(~load, ~a3), ~a4 & ~a5)
@@ -411,7 +447,7 @@ def main():
     centres = {}
     for name, (master, x, y) in places.items():
         match = SPARE.match(name)
-        if match and master in KINDS:
+        if match and master in KINDS and name not in avoid:
             cluster = int(match.group(1))
             spares.setdefault((cluster, KINDS[master]), []).append(name)
             centres.setdefault(cluster, []).append((x, y))
@@ -428,31 +464,86 @@ def main():
             fail(f"{instance} is not in {def_path}")
         return places[instance][1:]
 
+    # A gate may stand in for another with one input tied: OAI21 with A2 low
+    # is a NAND2, AOI21 with A2 high a NOR2, NOR2 with B low an inverter.
+    stand_ins = {
+        "nand2": [("nand2", {}, {}), ("oai21", {"A": "A1", "B": "B"}, {"A2": "low"})],
+        "nor2": [("nor2", {}, {}), ("aoi21", {"A": "A1", "B": "B"}, {"A2": "high"})],
+        "inv": [("inv", {}, {}), ("nor2", {"A": "A"}, {"B": "low"})],
+    }
+
     def take(kind, near):
-        choices = sorted((((centres[c][0] - near[0]) ** 2 + (centres[c][1] - near[1]) ** 2) ** 0.5, c)
-                         for (c, k) in spares if k == kind and spares[(c, k)])
+        choices = []
+        for rank, (real, pin_map, tied) in enumerate(stand_ins.get(kind, [(kind, {}, {})])):
+            for (c, k) in spares:
+                if k == real and spares[(c, k)]:
+                    distance = ((centres[c][0] - near[0]) ** 2 + (centres[c][1] - near[1]) ** 2) ** 0.5
+                    choices.append((distance, rank, c, real, pin_map, tied))
         if not choices:
             fail(f"no spare {kind} left")
-        distance, cluster = choices[0]
-        return spares[(cluster, kind)].pop(0), distance
+        distance, _, cluster, real, pin_map, tied = min(choices, key=lambda choice: choice[:3])
+        return spares[(cluster, real)].pop(0), distance, real, pin_map, tied, cluster
 
-    # places: flops beside their counters, the read logic beside read_hold[16]
+    # Places. Each slice's cells share one cluster, the nearest to its
+    # counter that can take them all, so that only the tapped nets run far;
+    # the read logic goes beside read_hold[16].
     anchors = {}
     for s in range(SLICES):
         points = [place_of(bit) for bit in counters[s]]
-        anchors[f"counter{s}"] = (sum(p[0] for p in points) / 16, sum(p[1] for p in points) / 16)
-    anchors["read"] = place_of(hold16)
+        anchors[s] = (sum(p[0] for p in points) / 16, sum(p[1] for p in points) / 16)
+    read_anchor = place_of(hold16)
+    groups = {}
+    for index, (kind, pins, output, group) in enumerate(cells):
+        digits = re.findall(r"\d", output)
+        key = int(digits[0]) if group == "counter" and digits else "read"
+        groups.setdefault(key, []).append(index)
+
+    def fits(cluster, kinds):
+        stock = {k: len(spares.get((cluster, k), [])) for k in set(KINDS.values())}
+        for kind in kinds:
+            for real, _, _ in stand_ins.get(kind, [(kind, {}, {})]):
+                if stock.get(real, 0):
+                    stock[real] -= 1
+                    break
+            else:
+                return False
+        return True
+
+    def distance_to(cluster, point):
+        return ((centres[cluster][0] - point[0]) ** 2 + (centres[cluster][1] - point[1]) ** 2) ** 0.5
+
     chosen = {}
     used = []
-    for kind, pins, output, group in cells:
-        digits = re.findall(r"\d", output)
-        if group == "counter" and digits:
-            near = anchors[f"counter{digits[0]}"]
-        else:
-            near = anchors["read"]
-        instance, distance = take(kind, near)
-        chosen[output] = instance
-        used.append((output, kind, instance, distance))
+    order = [s for s in range(SLICES) if s in groups] + (["read"] if "read" in groups else [])
+    for key in order:
+        members = groups[key]
+        if key == "read":
+            # each read cell between the cells that feed it and read_hold[16]
+            for index in members:
+                kind, pins, output, group = cells[index]
+                points = [read_anchor]
+                for source_kind, name in pins.values():
+                    if source_kind in ("cell", "flop") and name in chosen:
+                        points.append(centres[chosen[name][4]])
+                near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                instance, distance, real, pin_map, tied, cluster = take(kind, near)
+                distance = distance_to(cluster, read_anchor)
+                chosen[output] = (instance, real, pin_map, tied, cluster)
+                used.append((output, kind if real == kind else f"{kind} ({real})", instance, distance))
+            continue
+        near = anchors[key]
+        kinds = [cells[index][0] for index in members]
+        whole = [c for c in sorted(centres, key=lambda c: distance_to(c, near)) if fits(c, kinds)]
+        for index in members:
+            kind, pins, output, group = cells[index]
+            if whole:
+                point = centres[whole[0]]
+            else:
+                point = near
+            instance, distance, real, pin_map, tied, cluster = take(kind, point)
+            distance = distance_to(cluster, near)
+            chosen[output] = (instance, real, pin_map, tied, cluster)
+            used.append((output, kind if real == kind else f"{kind} ({real})", instance, distance))
 
     lines = [
         "# Connection edits of the metal change, written by flow/metal/plan.py",
@@ -469,8 +560,10 @@ def main():
         "  if {$inst eq \"NULL\"} {",
         "    error \"no instance $instance\"",
         "  }",
+        "  $inst setDoNotTouch 0",
         "  set iterm [$inst findITerm $pin]",
         "  if {[$iterm getNet] ne \"NULL\"} {",
+        "    [$iterm getNet] setDoNotTouch 0",
         "    $iterm disconnect",
         "  }",
         "  $iterm connect [eco_net $net]",
@@ -479,29 +572,69 @@ def main():
     flop_outputs = {}
     for kind, pins, output, group in cells:
         if kind == "flop":
-            instance = chosen[output]
+            instance = chosen[output][0]
             connections = design.instances.get(instance, (None, {}))[1]
             net = connections.get("QN")
             if net is None:
                 fail(f"spare flop {instance} has no QN net: is it on a scan chain?")
+            if net in upper:
+                fail(f"spare flop {instance}'s output net {net} has wiring on M5 or above")
             flop_outputs[output] = net
 
-    def resolve(source):
+    # Long wires: a cell or spare flop whose loads lie over BUFFER_UM from
+    # its cluster drives them through its cluster's buffer, where one is left.
+    loads_of = {}
+    for kind, pins, output, group in cells:
+        for pin, source in pins.items():
+            if source[0] in ("cell", "flop"):
+                loads_of.setdefault(source[1], []).append(centres[chosen[output][4]])
+    loads_of.setdefault("hold16_data", []).append(read_anchor)
+    buffered = {}
+    for kind, pins, output, group in cells:
+        cluster = chosen[output][4]
+        far = [point for point in loads_of.get(output, []) if distance_to(cluster, point) > BUFFER_UM]
+        if far and spares.get((cluster, "buf")):
+            buffered[output] = spares[(cluster, "buf")].pop(0)
+            used.append((f"{output}_buffer", "buf", buffered[output], distance_to(cluster, far[0])))
+
+    def resolve(source, load_cluster=None):
         kind, name = source
         if kind == "net":
             return name
         if kind == "flop":
+            if name in buffered and load_cluster != chosen[name][4]:
+                return f"eco_{name}_far"
             return flop_outputs[name]
         return f"eco_{name}"
 
+    for output, instance in buffered.items():
+        if chosen[output][1] == "flop":
+            lines.append(f"eco_connect {{{instance}}} A {{{flop_outputs[output]}}}")
+            lines.append(f"eco_connect {{{instance}}} Y {{eco_{output}_far}}")
+        else:
+            lines.append(f"eco_connect {{{instance}}} A {{eco_{output}_near}}")
+            lines.append(f"eco_connect {{{instance}}} Y {{eco_{output}}}")
+
+    def tie_net(cluster, level):
+        tie = f"spare_{cluster:02d}_tie{'hi' if level == 'high' else 'lo'}"
+        if tie not in design.instances:
+            fail(f"no {tie}")
+        pin = "H" if level == "high" else "L"
+        net = design.instances[tie][1].get(pin)
+        if net is None:
+            net = f"eco_{tie}"
+            lines.append(f"eco_connect {{{tie}}} {pin} {{{net}}}")
+        return net
+
     for kind, pins, output, group in cells:
-        instance = chosen[output]
+        instance, real, pin_map, tied, cluster = chosen[output]
         for pin, source in pins.items():
-            lines.append(f"eco_connect {{{instance}}} {pin} {{{resolve(source)}}}")
+            lines.append(f"eco_connect {{{instance}}} {pin_map.get(pin, pin)} {{{resolve(source, cluster)}}}")
+        for pin, level in tied.items():
+            lines.append(f"eco_connect {{{instance}}} {pin} {{{tie_net(cluster, level)}}}")
         if kind != "flop":
-            pin = {"inv": "Y", "nand2": "Y", "aoi21": "Y", "oai21": "Y", "ao22": "Y", "nor2": "Y",
-                   "buf": "Y"}[kind]
-            lines.append(f"eco_connect {{{instance}}} {pin} {{eco_{output}}}")
+            suffix = "_near" if output in buffered else ""
+            lines.append(f"eco_connect {{{instance}}} Y {{eco_{output}{suffix}}}")
     lines.append(f"eco_connect {{{hold16}}} D {{eco_hold16_data}}")
 
     # revision 0x02: bit 1 from its high tie
@@ -513,6 +646,8 @@ def main():
     bit_net = design.instances[low[0]][1].get("L")
     if bit_net is None:
         fail(f"{low[0]} drives no net")
+    lines.append(f"[$eco_block findInst {{{low[0]}}}] setDoNotTouch 0")
+    lines.append(f"[$eco_block findNet {{{bit_net}}}] setDoNotTouch 0")
     lines.append(f"[[$eco_block findInst {{{low[0]}}}] findITerm L] disconnect")
     lines.append(f"eco_connect {{{high[0]}}} H {{{bit_net}}}")
 
@@ -528,6 +663,8 @@ def main():
     for output, kind, instance, distance in used:
         report.append(f"  {output:20s} {kind:6s} {instance:24s} {distance:6.1f} um from its anchor")
     report.append(f"revision bit 1: net {bit_net} from {low[0]} to {high[0]}")
+    if avoid:
+        report.append(f"spares left out after an earlier round: {', '.join(sorted(avoid))}")
     left = {}
     for (cluster, kind), names in spares.items():
         if centres[cluster][1] < 19.016:
