@@ -15,7 +15,7 @@ FINAL_TOP_BUILD := $(FINAL_DIR)/vperm
 
 # patched sources
 # Synthesis reads a copy with the RTL patch alone, so that a testbench edit
-# reruns no layout. The bench's copy has both patches.
+# reruns no layout. The bench's copy has the testbench patches too.
 final-rtl: $(FINAL_RTL)/applied
 final-src: $(FINAL_SRC)/applied
 
@@ -26,11 +26,11 @@ $(FINAL_RTL)/applied: $(call content,$(RTL_FILES) eco/rtl.patch)
 	patch -d $(@D) -p2 -s --no-backup-if-mismatch < eco/rtl.patch
 	touch $@
 
-$(FINAL_SRC)/applied: $(call content,$(FINAL_SOURCES) eco/rtl.patch eco/tb.patch)
+$(FINAL_SRC)/applied: $(call content,$(FINAL_SOURCES) eco/rtl.patch eco/tb.patch eco/final_lost_tb.patch)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl tb $(@D)/
-	for patch in eco/rtl.patch eco/tb.patch; do \
+	for patch in eco/rtl.patch eco/tb.patch eco/final_lost_tb.patch; do \
 		patch -d $(@D) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
