@@ -15,8 +15,7 @@ FINAL_TOP_BUILD := $(FINAL_DIR)/vperm
 
 # patched sources
 # Synthesis reads a copy with the RTL patch alone, so that a testbench edit
-# reruns no layout. The bench's copy has the RTL patch, the final bench
-# patch and the lost flag's bench patch on top of it.
+# reruns no layout. The bench's copy has the testbench patches too.
 final-rtl: $(FINAL_RTL)/applied
 final-src: $(FINAL_SRC)/applied
 
