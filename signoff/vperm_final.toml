@@ -38,11 +38,12 @@ sdc = ["constraints/vperm.sdc"]
 # The bench holds twelve runs at most. The final revision's workload of
 # generated gathers takes the place of the models run in the first, whose
 # figures the goals read, and the models run, the two random runs and the
-# other runs of generated gathers form a second bench of the same testbench.
+# other runs of generated gathers form a second bench of the same testbench,
+# with the runs of REPLAYs.lost.
 [[extra_bench]]
 top = "vperm_tb"
 files = ["build/final/src/tb/vperm_ref.sv", "build/final/src/tb/vperm_tb.sv"]
-plusargs = ["+test=random +seed=10", "+test=random +seed=11", "+test=generated +seed=15", "+test=generated_release +seed=16", "+test=generated_range +seed=17", "+test=generated_patterns +seed=18", "+test=generated_random +seed=19", "+test=generated_random +seed=20", "+test=models +seed=12"]
+plusargs = ["+test=random +seed=10", "+test=random +seed=11", "+test=generated +seed=15", "+test=generated_release +seed=16", "+test=generated_range +seed=17", "+test=generated_patterns +seed=18", "+test=generated_random +seed=19", "+test=generated_random +seed=20", "+test=models +seed=12", "+test=lost +seed=21", "+test=lost_write +seed=23"]
 timescale = "1ns/1ps"
 
 # Only bits 1:0 of a register write carry a field: MODE's two bits and
