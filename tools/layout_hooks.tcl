@@ -10,3 +10,8 @@ proc build_clock_tree {root_buffer buffers skew_limit} {
 proc even_clock_tree {skew_limit} {
   repair_clock_tree -max_skew $skew_limit
 }
+
+# Opens, dead ends, rings and joints of the wiring by metal alone
+proc count_wiring_faults {} {
+  check_wiring
+}
