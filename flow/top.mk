@@ -92,16 +92,20 @@ $(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/eco.tcl,eco,ROUTE_THREADS=8 PARASITICS=$(abspath $(TOP_ECO_PARASITICS)))
 
-# GDS: the cells' layouts and the slice's own GDS merged into the final or
-# the ECO's DEF by KLayout, with the technology file and cell lists of the
-# slice's flow.
-$(TOP_BUILD)/%/final.gds: $(TOP_BUILD)/%/vperm.odb $(TOP_SLICE_GDS)
+# GDS: the cells' layouts and the slice's own GDS merged into the final.def
+# beside the target by KLayout, with the technology file and cell lists of
+# the slice's flow. The metal ECO's stage streams its DEF the same way.
+define stream_top_gds
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(SLICE_GDS_LEFS) $(abspath $(TOP_SLICE_LEF)),<lef-files>$(lef)</lef-files>)|' \
 		$(KIT_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=vperm \
 		-rd in_def=$(@D)/final.def -rd in_files="$(SLICE_GDS_CELLS) $(abspath $(TOP_SLICE_GDS))" -rd seal_file= \
 		-rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+endef
+
+$(TOP_BUILD)/%/final.gds: $(TOP_BUILD)/%/vperm.odb $(TOP_SLICE_GDS)
+	$(stream_top_gds)
 
 top-check: $(TOP_PLACE)
 	python3 scripts/check_top_floorplan.py --build $(TOP_BUILD) --slice-lef $(TOP_SLICE_LEF)
