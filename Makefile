@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/top.mk
+include flow/metal.mk
 include flow/final.mk
 include tests/tests.mk
 include scripts/checks.mk
