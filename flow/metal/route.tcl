@@ -33,6 +33,9 @@ foreach net [$block getNets] {
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
         set box [$via getBBox]
         odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
       } else {
