@@ -226,6 +226,18 @@ the Murphi model checker from the Debian package `rumur`). A stage reruns
 when the content of its scripts, constraints or RTL changes, not their
 dates.
 
+`make metal-final` makes a metal-only ECO of the top. `METAL_EDITS` (default
+`build/metal/vperm/edits.tcl`) is a Tcl file of connection edits on existing
+cells, which the layout tool applies to `METAL_START` (default the top's ECO
+database). A second session reads the patched DEF, holds every unchanged net
+as special wiring and routes only the changed nets on M2 to M4, and their
+wiring is then spliced into the patched DEF. Cells, fill, supply wiring,
+every other net and M5 to M7 thus stay byte for byte as at the start.
+`build/metal/vperm/final/` gets `final.def`, `final.gds` and `nets.rpt` (the
+changed nets' wire length by layer), and `make metal-check` compares the
+result with `METAL_START_DEF`. An edit that touches a net with wires on M5
+or above stops the stage, because those layers must not change.
+
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD, Verilator, KLayout, Python 3, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout,
