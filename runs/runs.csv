@@ -60,3 +60,4 @@ release_1_1,slice_signoff,0.106,0.000,0.012,,0,2842
 release_1_1,top_signoff,0.089,0.000,0.011,,0,2903
 release_1_1,final_slice_signoff,0.054,0.000,0.006,,0,3040
 release_1_1,final_top_signoff,0.109,0.000,0.008,,0,2933
+metal_eco_test,metal_route,,,,0,0,2903
