@@ -64,3 +64,4 @@ spare_cells,slice_route,0.063,0.000,0.015,,0,
 spare_cells,top_eco,0.035,0.000,0.012,,0,
 spare_cells,final_slice_route,0.048,0.000,0.014,,0,
 spare_cells,final_top_eco,0.085,0.000,0.010,,0,
+metal_eco_test,metal_route,,,,0,0,2903
