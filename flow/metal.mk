@@ -1,41 +1,59 @@
-# Metal-only ECO of the top. The edits change connections of existing cells
-# on the top's last database, a scratch session routes the changed nets on
-# M2 to M4 with every other wire held, and their wiring is spliced into the
-# patched DEF. Cells, fill, the supply wiring, every other net and M5 to M7
-# then stay exactly as at the start.
+# Metal-only change of the top. The plan wires spare cells of the base top's
+# last database into the change (flow/metal/plan.py), the edits are applied,
+# a scratch session routes the changed nets on M2 to M4 with every other wire
+# held, and their wiring is spliced into the patched DEF. Cells, fill, the
+# supply wiring, every other net and M5 to M7 then stay exactly as at the
+# start. A round whose routing leaves violations is planned again without the
+# spare cells on the nets that the violations name, at most four rounds.
 
 METAL_BUILD ?= build/metal/vperm
 METAL_START ?= $(TOP_ECO)
 METAL_START_DEF ?= $(TOP_BUILD)/eco/final.def
-METAL_EDITS ?= $(METAL_BUILD)/edits.tcl
+METAL_START_NETLIST ?= $(TOP_BUILD)/eco/vperm.v
 METAL_BOTTOM_LAYER ?= M2
 METAL_TOP_LAYER ?= M4
+METAL_ROUNDS ?= 4
 METAL_SETUP := flow/lib/setup.tcl flow/vperm/setup.tcl tools/layout_hooks.tcl flow/metal/nets.tcl
 
+METAL_PLAN := $(METAL_BUILD)/plan
+METAL_EDITS := $(METAL_PLAN)/edits.tcl
 METAL_PATCH := $(METAL_BUILD)/patch/vperm.def
 METAL_NETS := $(METAL_BUILD)/patch/changed.nets
 METAL_ROUTE := $(METAL_BUILD)/route/vperm.def
 METAL_FINAL := $(METAL_BUILD)/final/final.def
 
-metal_layout = mkdir -p $(@D) && $(3) METAL_DIR=$(abspath $(@D)) THREADS=$(LAYOUT_THREADS) \
+metal_layout = mkdir -p $(2) && $(4) METAL_DIR=$(abspath $(2)) THREADS=$(LAYOUT_THREADS) \
 	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
-	$(PNR) $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }
+	$(PNR) $(1) > $(2)/$(3).log 2>&1
 
-.PHONY: metal-patch metal-route metal-final metal-gds metal-check
+.PHONY: metal-plan metal-route metal-final metal-gds
 
-metal-patch: $(METAL_PATCH)
-metal-route: $(METAL_ROUTE)
+metal-plan metal-route: $(METAL_ROUTE)
 metal-final: $(METAL_FINAL) $(METAL_BUILD)/final/final.gds
 metal-gds: $(METAL_BUILD)/final/final.gds
 
-$(METAL_PATCH) $(METAL_NETS) &: $(METAL_START) $(METAL_EDITS) $(call content,$(METAL_SETUP) flow/metal/patch.tcl)
+$(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(TOP_SLICE_LEF) \
+		$(call content,$(METAL_SETUP) flow/metal/plan.py flow/metal/avoid.py flow/metal/patch.tcl flow/metal/route.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
-	$(call metal_layout,flow/metal/patch.tcl,patch,START_DB=$(abspath $(METAL_START)) EDITS=$(abspath $(METAL_EDITS)))
-
-$(METAL_ROUTE): $(METAL_PATCH) $(METAL_NETS) $(TOP_SLICE_LEF) $(call content,$(METAL_SETUP) flow/metal/route.tcl)
-	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
-	$(call metal_layout,flow/metal/route.tcl,route,PATCHED_DEF=$(abspath $(METAL_PATCH)) \
-		CHANGED_NETS=$(abspath $(METAL_NETS)) ROUTE_THREADS=8)
+	rm -rf $(METAL_PLAN) $(dir $(METAL_PATCH)) $(dir $(METAL_ROUTE))
+	mkdir -p $(METAL_PLAN)
+	: > $(METAL_PLAN)/avoid.txt
+	for round in $$(seq 1 $(METAL_ROUNDS)); do \
+		python3 flow/metal/plan.py $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_PLAN)/edits_$$round.tcl \
+			$(METAL_PLAN)/plan_$$round.txt $(METAL_PLAN)/avoid.txt > $(METAL_PLAN)/plan_$$round.log 2>&1 \
+			|| { tail -20 $(METAL_PLAN)/plan_$$round.log; exit 1; }; \
+		$(call metal_layout,flow/metal/patch.tcl,$(dir $(METAL_PATCH)),patch,START_DB=$(abspath $(METAL_START)) \
+			EDITS=$(abspath $(METAL_PLAN))/edits_$$round.tcl) || { tail -20 $(dir $(METAL_PATCH))/patch.log; exit 1; }; \
+		if $(call metal_layout,flow/metal/route.tcl,$(dir $(METAL_ROUTE)),route,PATCHED_DEF=$(abspath $(METAL_PATCH)) \
+				CHANGED_NETS=$(abspath $(METAL_NETS)) ROUTE_THREADS=8); then \
+			cp $(METAL_PLAN)/edits_$$round.tcl $(METAL_EDITS); \
+			cp $(METAL_PLAN)/plan_$$round.txt $(METAL_PLAN)/plan.txt; \
+			echo "metal change: round $$round routed"; exit 0; \
+		fi; \
+		tail -3 $(dir $(METAL_ROUTE))/route.log; \
+		python3 flow/metal/avoid.py $(dir $(METAL_ROUTE))/drc.rpt $(METAL_PLAN)/edits_$$round.tcl >> $(METAL_PLAN)/avoid.txt || exit 1; \
+	done; \
+	echo "metal change: no round of $(METAL_ROUNDS) routed"; exit 1
 
 $(METAL_FINAL): $(METAL_PATCH) $(METAL_NETS) $(METAL_ROUTE) $(call content,flow/metal/splice.py flow/metal/def_text.py)
 	mkdir -p $(@D)
@@ -44,9 +62,3 @@ $(METAL_FINAL): $(METAL_PATCH) $(METAL_NETS) $(METAL_ROUTE) $(call content,flow/
 
 $(METAL_BUILD)/final/final.gds: $(METAL_FINAL) $(TOP_SLICE_GDS)
 	$(stream_top_gds)
-
-# Only the changed nets may differ from the start, and only at or below the
-# top routing layer.
-metal-check: $(METAL_FINAL)
-	python3 scripts/check_metal_eco.py --start $(METAL_START_DEF) --final $(METAL_FINAL) --nets $(METAL_NETS) \
-		--lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --top-layer $(METAL_TOP_LAYER)

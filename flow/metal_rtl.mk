@@ -1,19 +1,18 @@
 # The base changed in metal (ID revision 0x02): the base RTL and testbench
-# with the patches of eco/ applied to copies in the build folder, the patched
-# RTL synthesized for sign-off's equivalence check, and the plan that wires
-# spare cells of the base top's last database into the change.
+# with the patches of eco/ applied to copies in the build folder, and the
+# patched RTL synthesized for sign-off's equivalence check. The layout of
+# the change is in flow/metal.mk.
 
 METAL_DIR := $(BUILD_DIR)/metal
 METAL_RTL := $(METAL_DIR)/rtl
 METAL_SRC := $(METAL_DIR)/src
 METAL_TOP_BUILD := $(METAL_DIR)/vperm
 
-.PHONY: metal-src metal-rtl metal-synth metal-plan metal-xcheck
+.PHONY: metal-src metal-rtl metal-synth metal-xcheck
 
 metal-rtl: $(METAL_RTL)/applied
 metal-src: $(METAL_SRC)/applied
 metal-synth: $(METAL_TOP_BUILD)/synth/synth.v
-metal-plan: $(METAL_TOP_BUILD)/plan/edits.tcl
 
 $(METAL_RTL)/applied: $(call content,$(RTL_FILES) eco/metal_rtl.patch)
 	rm -rf $(@D)
@@ -37,13 +36,6 @@ $(METAL_TOP_BUILD)/synth/synth.v: $(METAL_RTL)/applied $(call content,constraint
 	mkdir -p $(@D)
 	SYNTH_RTL_DIR=$(METAL_RTL) $(SYNTHESIZE) vperm $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/counts.txt
-
-# The plan reads the netlist and DEF of the base top's last database.
-$(METAL_TOP_BUILD)/plan/edits.tcl: $(TOP_ECO) $(call content,flow/metal/plan.py)
-	mkdir -p $(@D)
-	python3 flow/metal/plan.py $(TOP_BUILD)/eco/vperm.v $(TOP_BUILD)/eco/final.def $@.new $(@D)/plan.txt \
-		> $(@D)/plan.log 2>&1 || { tail -20 $(@D)/plan.log; rm -f $@.new; exit 1; }
-	mv $@.new $@
 
 # four-state power-up and reset of the patched RTL
 metal-xcheck: $(METAL_SRC)/applied

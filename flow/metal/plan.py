@@ -212,14 +212,25 @@ def main():
         return ~design.value(output_net(name))
 
     nets = [net for net in design.values if net in design.driver and net not in upper]
+    block = [places[name][1:3] for name in places if name.startswith("u_registers.replay_count")]
+    if not block:
+        fail(f"no replay counters in {def_path}")
+    block_centre = (sum(p[0] for p in block) / len(block), sum(p[1] for p in block) / len(block))
 
     def find(target, label, required=True):
         same = [net for net in nets if numpy.array_equal(design.values[net], target)]
         inverse = [net for net in nets if numpy.array_equal(design.values[net], ~target)]
         if target.all() or not target.any():
             fail(f"{label}: the patterns never set it apart")
-        choice = (sorted(same, key=lambda n: (len(design.loads.get(n, [])) > 30, n)) or [None])[0]
-        choice_inverse = (sorted(inverse, key=lambda n: (len(design.loads.get(n, [])) > 30, n)) or [None])[0]
+        # of equal nets, the one whose driver is nearest the register block
+        def rank(net):
+            source = design.driver.get(net)
+            if source is None or source[0] not in places:
+                return (1, 0.0, net)
+            x, y = places[source[0]][1:3]
+            return (0, ((x - block_centre[0]) ** 2 + (y - block_centre[1]) ** 2) ** 0.5, net)
+        choice = (sorted(same, key=rank) or [None])[0]
+        choice_inverse = (sorted(inverse, key=rank) or [None])[0]
         report.append(f"match {label}: {choice or '-'} (inverse {choice_inverse or '-'})")
         if required and choice is None and choice_inverse is None:
             print("\n".join(report))
@@ -367,8 +378,17 @@ def main():
         following = []
         for k in range(0, len(level), 2):
             output = f"select{i}_{k // 2}"
-            cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
-                                   "B1": need(f"address{i}", False, "read"), "B2": level[k]}, output, "read"))
+            if len(level) > 2:
+                cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
+                                       "B1": need(f"address{i}", False, "read"), "B2": level[k]}, output, "read"))
+            else:
+                # the last mux of NAND2s, since a cluster holds two AO22s
+                cells.append(("nand2", {"A": need(f"address{i}", True, "read"), "B": level[k + 1]},
+                              f"{output}_high_n", "read"))
+                cells.append(("nand2", {"A": need(f"address{i}", False, "read"), "B": level[k]},
+                              f"{output}_low_n", "read"))
+                cells.append(("nand2", {"A": ("cell", f"{output}_high_n"), "B": ("cell", f"{output}_low_n")},
+                              output, "read"))
             following.append(("cell", output))
         level = following
     hold16 = register("u_registers.read_hold[16]")
@@ -465,10 +485,11 @@ def main():
         return places[instance][1:]
 
     # A gate may stand in for another with one input tied: OAI21 with A2 low
-    # is a NAND2, AOI21 with A2 high a NOR2, NOR2 with B low an inverter.
+    # is a NAND2, OAI21 with B high a NOR2, NOR2 with B low an inverter. The
+    # AOI21s are kept for the flags' next state.
     stand_ins = {
         "nand2": [("nand2", {}, {}), ("oai21", {"A": "A1", "B": "B"}, {"A2": "low"})],
-        "nor2": [("nor2", {}, {}), ("aoi21", {"A": "A1", "B": "B"}, {"A2": "high"})],
+        "nor2": [("nor2", {}, {}), ("oai21", {"A": "A1", "B": "A2"}, {"B": "high"})],
         "inv": [("inv", {}, {}), ("nor2", {"A": "A"}, {"B": "low"})],
     }
 
@@ -484,66 +505,65 @@ def main():
         distance, _, cluster, real, pin_map, tied = min(choices, key=lambda choice: choice[:3])
         return spares[(cluster, real)].pop(0), distance, real, pin_map, tied, cluster
 
-    # Places. Each slice's cells share one cluster, the nearest to its
-    # counter that can take them all, so that only the tapped nets run far;
-    # the read logic goes beside read_hold[16].
-    anchors = {}
-    for s in range(SLICES):
-        points = [place_of(bit) for bit in counters[s]]
-        anchors[s] = (sum(p[0] for p in points) / 16, sum(p[1] for p in points) / 16)
+    # Places. A cell that reads nets of the design (taps) goes to the spare
+    # nearest to those nets' drivers, so that each tapped net gains a short
+    # branch: cells with the most taps first. The other cells follow, in the
+    # order of the change, each between the cells that feed it (and, for
+    # the last read cell, read_hold[16]).
     read_anchor = place_of(hold16)
-    groups = {}
-    for index, (kind, pins, output, group) in enumerate(cells):
-        digits = re.findall(r"\d", output)
-        key = int(digits[0]) if group == "counter" and digits else "read"
-        groups.setdefault(key, []).append(index)
 
-    def fits(cluster, kinds):
-        stock = {k: len(spares.get((cluster, k), [])) for k in set(KINDS.values())}
-        for kind in kinds:
-            for real, _, _ in stand_ins.get(kind, [(kind, {}, {})]):
-                if stock.get(real, 0):
-                    stock[real] -= 1
-                    break
-            else:
-                return False
-        return True
+    def driver_place(net):
+        source = design.driver.get(net)
+        if source is None or source[0] not in places:
+            fail(f"no placed driver for net {net}")
+        return place_of(source[0])
 
     def distance_to(cluster, point):
         return ((centres[cluster][0] - point[0]) ** 2 + (centres[cluster][1] - point[1]) ** 2) ** 0.5
 
     chosen = {}
     used = []
-    order = [s for s in range(SLICES) if s in groups] + (["read"] if "read" in groups else [])
-    for key in order:
-        members = groups[key]
-        if key == "read":
-            # each read cell between the cells that feed it and read_hold[16]
-            for index in members:
-                kind, pins, output, group = cells[index]
-                points = [read_anchor]
-                for source_kind, name in pins.values():
-                    if source_kind in ("cell", "flop") and name in chosen:
-                        points.append(centres[chosen[name][4]])
-                near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-                instance, distance, real, pin_map, tied, cluster = take(kind, near)
-                distance = distance_to(cluster, read_anchor)
-                chosen[output] = (instance, real, pin_map, tied, cluster)
-                used.append((output, kind if real == kind else f"{kind} ({real})", instance, distance))
+    taps = {}
+    for index, (kind, pins, output, group) in enumerate(cells):
+        taps[index] = [driver_place(source[1]) for source in pins.values() if source[0] == "net"]
+
+    def candidates(kind):
+        found = []
+        for rank, (real, pin_map, tied) in enumerate(stand_ins.get(kind, [(kind, {}, {})])):
+            for (cluster, k), names in spares.items():
+                if k == real and names:
+                    found.append((cluster, rank, real, pin_map, tied))
+        if not found:
+            fail(f"no spare {kind} left")
+        return found
+
+    def settle(index, cost):
+        kind, pins, output, group = cells[index]
+        cluster, rank, real, pin_map, tied = min(candidates(kind), key=lambda c: (cost(c[0]), c[1], c[0]))
+        instance = spares[(cluster, real)].pop(0)
+        chosen[output] = (instance, real, pin_map, tied, cluster)
+        return instance, cluster, real
+
+    tapped = sorted((index for index in taps if taps[index]), key=lambda index: (-len(taps[index]), index))
+    for index in tapped:
+        points = taps[index]
+        instance, cluster, real = settle(index, lambda c: max(distance_to(c, p) for p in points))
+        kind, pins, output, group = cells[index]
+        reach = max(distance_to(cluster, p) for p in points)
+        used.append((output, kind if real == kind else f"{kind} ({real})", instance, reach))
+    report.append(f"longest branch to a tap: {max(u[3] for u in used):.1f} um" if used else "no taps")
+    for index, (kind, pins, output, group) in enumerate(cells):
+        if output in chosen:
             continue
-        near = anchors[key]
-        kinds = [cells[index][0] for index in members]
-        whole = [c for c in sorted(centres, key=lambda c: distance_to(c, near)) if fits(c, kinds)]
-        for index in members:
-            kind, pins, output, group = cells[index]
-            if whole:
-                point = centres[whole[0]]
-            else:
-                point = near
-            instance, distance, real, pin_map, tied, cluster = take(kind, point)
-            distance = distance_to(cluster, near)
-            chosen[output] = (instance, real, pin_map, tied, cluster)
-            used.append((output, kind if real == kind else f"{kind} ({real})", instance, distance))
+        points = [centres[chosen[source[1]][4]] for source in pins.values()
+                  if source[0] in ("cell", "flop") and source[1] in chosen]
+        if output == "hold16_data":
+            points.append(read_anchor)
+        if not points:
+            points = [read_anchor]
+        near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        instance, cluster, real = settle(index, lambda c: distance_to(c, near))
+        used.append((output, kind if real == kind else f"{kind} ({real})", instance, distance_to(cluster, near)))
 
     lines = [
         "# Connection edits of the metal change, written by flow/metal/plan.py",
@@ -661,7 +681,7 @@ def main():
     report.append("")
     report.append("cells of the change: " + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
     for output, kind, instance, distance in used:
-        report.append(f"  {output:20s} {kind:6s} {instance:24s} {distance:6.1f} um from its anchor")
+        report.append(f"  {output:20s} {kind:6s} {instance:24s} {distance:6.1f} um")
     report.append(f"revision bit 1: net {bit_net} from {low[0]} to {high[0]}")
     if avoid:
         report.append(f"spares left out after an earlier round: {', '.join(sorted(avoid))}")
