@@ -87,15 +87,16 @@ doc-picture: $(SLICE_BUILD)/final/vperm_slice.def $(BUILD_DIR)/vperm/eco/final.d
 	IMAGE=$(abspath doc/images/vperm.png) QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/vperm/picture.tcl > $(BUILD_DIR)/vperm/eco/picture.log 2>&1
 
-# Hand-off views of both revisions for chip integration, each gathered from
-# its top's ECO database and views and its slice's final layout and views,
-# and the check that both revisions' LEF pins are the same.
+# Hand-off views of both revisions and of the base changed in metal for chip
+# integration, each gathered from its top's last database and views and its
+# slice's final layout and views, and the check that their LEF pins are the
+# same.
 
-# $(call gather_views,FOLDER,TOP_BUILD,SLICE_BUILD)
+# $(call gather_views,FOLDER,TOP_BUILD,SLICE_BUILD[,STAGE of the GDS, eco by default])
 define gather_views
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp $(2)/eco/final.gds $(1)/vperm.gds
+	cp $(2)/$(or $(4),eco)/final.gds $(1)/vperm.gds
 	cp $(2)/views/vperm.lef $(2)/views/vperm.sdc $(1)/
 	cp $(2)/views/vperm_slow.lib $(1)/vperm_ss.lib
 	cp $(2)/views/vperm_typical.lib $(1)/vperm_tt.lib
@@ -106,7 +107,9 @@ define gather_views
 	ls -l $(1)
 endef
 
-handoff: top-eco top-views slice-views slice-final final-top-views
+handoff: top-eco top-views slice-views slice-final final-top-views metal-final metal-views
 	$(call gather_views,$(BUILD_DIR)/handoff/base,$(BUILD_DIR)/vperm,$(SLICE_BUILD))
+	$(call gather_views,$(BUILD_DIR)/handoff/metal,$(METAL_BUILD),$(SLICE_BUILD),final)
 	$(call gather_views,$(BUILD_DIR)/handoff/final,$(FINAL_TOP_BUILD),$(FINAL_SLICE_BUILD))
 	python3 scripts/check_lef_pins.py $(BUILD_DIR)/handoff/base/vperm.lef $(BUILD_DIR)/handoff/final/vperm.lef
+	python3 scripts/check_lef_pins.py $(BUILD_DIR)/handoff/base/vperm.lef $(BUILD_DIR)/handoff/metal/vperm.lef

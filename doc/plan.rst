@@ -1057,6 +1057,39 @@ both the open revision ties and the spares' ties. It spares them by name,
 and ``make tie-check`` counts them in each level's routed database (review
 R26).
 
+How a metal change is made
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change starts from the base top's last database, after its timing
+ECO, and changes only connections: no cell is added, removed, moved or
+resized, and the fill stays (``make metal-final``, ``flow/metal.mk``).
+
+#. The RTL change is a patch in ``eco/`` (``eco/metal_rtl.patch`` for
+   ``REPLAYs.lost``), and the patched RTL is synthesized to be the
+   reference of sign-off's equivalence check. The change sets a bit of
+   ``ID``'s revision too.
+#. The plan (``flow/metal/plan.py``) finds the nets that the change reads
+   by their logic function: the netlist is simulated on 4,096 random
+   patterns from its registers, and each net whose values equal a needed
+   function (or its inverse) is a candidate. Nets with wiring on M5 and
+   above are never taken, since their wires could not be routed again
+   without those layers. The plan builds the change from the spare kinds
+   (with one input tied, an OAI21 stands in for a NAND2 or a NOR2, a NOR2
+   for an inverter), checks the planned cells against the change on the
+   same patterns, and chooses spares: a cell that reads design nets goes
+   to the spare nearest their drivers, the others between the cells that
+   feed them, and a spare whose loads lie over 30 um away drives them
+   through its cluster's buffer.
+#. The edits are applied to the database, and a scratch session reads
+   the patched DEF with every other net turned into a special net, so the
+   router only avoids those wires, and routes the changed nets on M2 to M4
+   (review R24). Their wiring is spliced into the patched DEF; every other
+   byte stays. A round whose routing leaves violations is planned again
+   without the spares on the nets that the violations name.
+#. The GDS is streamed as for the top, and sign-off's configuration
+   ``vperm_metal`` holds the base layers, pins, outline, ports and M5 to M7
+   with V4 to V6 to the start (its frozen check).
+
 Final RTL drop
 --------------
 

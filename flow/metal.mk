@@ -26,10 +26,10 @@ metal_layout = mkdir -p $(2) && $(4) METAL_DIR=$(abspath $(2)) THREADS=$(LAYOUT_
 	SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
 	$(PNR) $(1) > $(2)/$(3).log 2>&1
 
-.PHONY: metal-plan metal-route metal-final metal-gds
+.PHONY: metal-plan metal-route metal-final metal-gds metal-views
 
 metal-plan metal-route: $(METAL_ROUTE)
-metal-final: $(METAL_FINAL) $(METAL_BUILD)/final/final.gds
+metal-final: $(METAL_FINAL) $(METAL_BUILD)/final/final.gds $(METAL_BUILD)/final/vperm.odb
 metal-gds: $(METAL_BUILD)/final/final.gds
 
 $(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(TOP_SLICE_LEF) \
@@ -51,7 +51,8 @@ $(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(T
 			echo "metal change: round $$round routed"; exit 0; \
 		fi; \
 		tail -3 $(dir $(METAL_ROUTE))/route.log; \
-		python3 flow/metal/avoid.py $(dir $(METAL_ROUTE))/drc.rpt $(METAL_PLAN)/edits_$$round.tcl >> $(METAL_PLAN)/avoid.txt || exit 1; \
+		python3 flow/metal/avoid.py $(dir $(METAL_ROUTE))/drc.rpt $(METAL_PLAN)/edits_$$round.tcl \
+			$(METAL_START_DEF) >> $(METAL_PLAN)/avoid.txt || exit 1; \
 	done; \
 	echo "metal change: no round of $(METAL_ROUNDS) routed"; exit 1
 
@@ -62,3 +63,12 @@ $(METAL_FINAL): $(METAL_PATCH) $(METAL_NETS) $(METAL_ROUTE) $(call content,flow/
 
 $(METAL_BUILD)/final/final.gds: $(METAL_FINAL) $(TOP_SLICE_GDS)
 	$(stream_top_gds)
+
+# the final DEF as the stage's database, for the views and the targets
+$(METAL_BUILD)/final/vperm.odb: $(METAL_FINAL) $(TOP_SLICE_LEF) $(call content,$(METAL_SETUP) flow/metal/database.tcl)
+	$(call metal_layout,flow/metal/database.tcl,$(@D),database,BUILD_DIR=$(abspath $(METAL_BUILD)) \
+		FINAL_DEF=$(abspath $(METAL_FINAL))) || { tail -20 $(@D)/database.log; exit 1; }
+
+# hand-off views of the metal change, as the base top's, from that database
+metal-views: $(METAL_BUILD)/final/vperm.odb
+	$(MAKE) TOP_BUILD=$(METAL_BUILD) TOP_VIEW_STAGE=final -o $(METAL_BUILD)/final/vperm.odb top-views

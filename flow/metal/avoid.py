@@ -1,28 +1,52 @@
 #!/usr/bin/env python3
-"""Spare cells on the nets of a metal route's violations, one a line.
+"""Spare cells to leave out after a metal route with violations, one a line.
 
-    avoid.py DRC.rpt EDITS.tcl
+    avoid.py DRC.rpt EDITS.tcl DEF
 
-A plan that takes none of them moves those nets to other spares. Fails when
-the report names no net of the change, since another plan would not help.
+For each violation, of the spare cells that the edits wire to the nets it
+names, the one nearest to the violation is left out, so that the next plan
+moves those nets and keeps the rest of the cluster. Fails when a violation
+touches no spare cell of the change, since another plan would not help.
 """
 
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("avoid: usage: avoid.py DRC.rpt EDITS.tcl")
+if len(sys.argv) != 4:
+    sys.exit("avoid: usage: avoid.py DRC.rpt EDITS.tcl DEF")
 with open(sys.argv[1]) as handle:
     report = handle.read()
-nets = set(re.findall(r"net:(\S+)", report))
-if not nets:
-    sys.exit(f"avoid: no nets in {sys.argv[1]}")
-spares = set()
+violations = []
+for block in report.split("violation type:")[1:]:
+    nets = re.findall(r"net:(\S+)", block)
+    box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", block)
+    if not nets or not box:
+        sys.exit(f"avoid: unreadable violation in {sys.argv[1]}: {block.strip()[:80]}")
+    x0, y0, x1, y1 = map(float, box.groups())
+    violations.append((set(nets), ((x0 + x1) / 2, (y0 + y1) / 2)))
+if not violations:
+    sys.exit(f"avoid: no violations in {sys.argv[1]}")
+
+on_net = {}
 with open(sys.argv[2]) as handle:
     for line in handle:
         match = re.match(r"eco_connect \{(spare_\S+)\} \w+ \{(\S+)\}", line)
-        if match and match.group(2) in nets:
-            spares.add(match.group(1))
-if not spares:
-    sys.exit(f"avoid: the violations of {sys.argv[1]} touch no spare cell of the change")
-print("\n".join(sorted(spares)))
+        if match:
+            on_net.setdefault(match.group(2), set()).add(match.group(1))
+
+with open(sys.argv[3]) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+places = {name: (int(x) / units, int(y) / units)
+          for name, x, y in re.findall(r"- (spare_\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)}
+
+left_out = set()
+for nets, (x, y) in violations:
+    spares = {spare for net in nets for spare in on_net.get(net, ())}
+    if not spares:
+        sys.exit(f"avoid: a violation at ({x:.2f}, {y:.2f}) on {sorted(nets)} touches no spare cell of the change")
+    missing = [spare for spare in spares if spare not in places]
+    if missing:
+        sys.exit(f"avoid: {missing[0]} is not in {sys.argv[3]}")
+    left_out.add(min(spares, key=lambda spare: ((places[spare][0] - x) ** 2 + (places[spare][1] - y) ** 2, spare)))
+print("\n".join(sorted(left_out)))

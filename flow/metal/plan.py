@@ -22,6 +22,7 @@ import numpy
 SLICES = 8
 PATTERNS = 64 * 64
 BUFFER_UM = 30
+NAND_LAST_MUX = False
 SEED = 1
 
 # spare kinds by master
@@ -378,7 +379,7 @@ def main():
         following = []
         for k in range(0, len(level), 2):
             output = f"select{i}_{k // 2}"
-            if len(level) > 2:
+            if len(level) > 2 or not NAND_LAST_MUX:
                 cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
                                        "B1": need(f"address{i}", False, "read"), "B2": level[k]}, output, "read"))
             else:
