@@ -56,7 +56,9 @@ final-slice: $(FINAL_SLICE_BUILD)/synth/synth.v $(SLICE_FLOORPLAN)
 FINAL_TOP_MAKE = $(MAKE) TOP_BUILD=$(FINAL_TOP_BUILD) TOP_NETLIST=$(FINAL_TOP_BUILD)/synth/synth.v \
 	TOP_SLICE_VIEWS=$(FINAL_SLICE_BUILD)/views TOP_SLICE_GDS=$(FINAL_SLICE_BUILD)/final/final.gds \
 	TOP_FLOORPLAN_SCRIPT=flow/vperm/floorplan_final.tcl TOP_BASE_FLOORPLAN=$(TOP_FLOORPLAN) \
-	TOP_SIGNOFF=signoff/vperm_final.toml TOP_ECO_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.eco/parasitics
+	TOP_SIGNOFF=signoff/vperm_final.toml TOP_ECO_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.eco/parasitics \
+	TOP_HOLD_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.hold/parasitics \
+	TOP_HOLD_CHECK_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.hold_check/parasitics
 
 final-top: $(FINAL_TOP_BUILD)/synth/synth.v $(TOP_FLOORPLAN) final-slice
 	$(FINAL_TOP_MAKE) top-final top-eco

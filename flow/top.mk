@@ -74,27 +74,65 @@ $(TOP_FINAL): $(TOP_ROUTE) $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) $(call c
 # The ECO repairs setup and slew on the final database, timed with the
 # parasitics that sign-off extracted from final/final.def before it
 # (signoff run signoff/vperm.toml --only parasitics --out build/signoff/vperm.eco).
-# Sign-off reads the final folder, so the ECO's DEF and GDS then replace the
-# final ones there. The final stage's DEF stays as final/vperm.def.
+# Sign-off reads the final folder, so the last stage's DEF and GDS then
+# replace the final ones there. The final stage's DEF stays as
+# final/vperm.def.
 TOP_ECO_PARASITICS ?= build/signoff/vperm.eco/parasitics
 TOP_SIGNOFF ?= signoff/vperm.toml
-TOP_ECO := $(TOP_BUILD)/eco/vperm.odb
-
-top-eco: $(TOP_ECO) $(TOP_BUILD)/eco/final.gds
-	cp $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/final/final.def
-	cp $(TOP_BUILD)/eco/final.gds $(TOP_BUILD)/final/final.gds
+TOP_TIMING_ECO := $(TOP_BUILD)/eco/vperm.odb
 
 $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL)
 	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
 
-$(TOP_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) \
+$(TOP_TIMING_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) \
 		$(call content,$(TOP_SETUP)) $(call content,flow/vperm/eco.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(call top_layout,flow/vperm/eco.tcl,eco,ROUTE_THREADS=8 PARASITICS=$(abspath $(TOP_ECO_PARASITICS)))
 
-# GDS: the cells' layouts and the slice's own GDS merged into the final or
-# the ECO's DEF by KLayout, with the technology file and cell lists of the
-# slice's flow.
+# The hold stage repairs what the ECO's two-corner session leaves under the
+# margin at FF alone, on sign-off's parasitics of the ECO's DEF, and is
+# judged on sign-off's parasitics of its own DEF: no new setup, slew, load
+# or fanout violation at SS, no hold miss at FF, and every endpoint that it
+# repaired at the margin there. Each extraction first copies its DEF to
+# final/final.def, which sign-off reads.
+# TOP_ECO is the top's last database, which hand-off, the metal change and
+# the own checks read.
+TOP_HOLD_PARASITICS ?= build/signoff/vperm.hold/parasitics
+TOP_HOLD_CHECK_PARASITICS ?= build/signoff/vperm.hold_check/parasitics
+TOP_LAST_STAGE := hold
+TOP_HOLD := $(TOP_BUILD)/hold/vperm.odb
+TOP_ECO := $(TOP_HOLD)
+TOP_HOLD_SCRIPTS := flow/vperm/hold.tcl flow/vperm/hold_timing.tcl flow/lib/checks.tcl tools/layout_hooks.tcl
+
+top-eco: $(TOP_BUILD)/hold/check.txt $(TOP_BUILD)/hold/final.gds
+	cp $(TOP_BUILD)/hold/final.def $(TOP_BUILD)/final/final.def
+	cp $(TOP_BUILD)/hold/final.gds $(TOP_BUILD)/final/final.gds
+
+$(TOP_HOLD_PARASITICS)/SS.spef $(TOP_HOLD_PARASITICS)/FF.spef &: $(TOP_TIMING_ECO)
+	cp $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/final/final.def
+	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_HOLD_PARASITICS:/parasitics=)
+
+$(TOP_HOLD): $(TOP_TIMING_ECO) $(TOP_HOLD_PARASITICS)/SS.spef $(TOP_HOLD_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) \
+		$(TOP_SLICE_LIBS) $(call content,$(TOP_SETUP)) $(call content,$(TOP_HOLD_SCRIPTS))
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(call top_layout,flow/vperm/hold_timing.tcl,before_SS,CORNER=SS TIMED_STAGE=eco LABEL=before \
+		PARASITICS=$(abspath $(TOP_HOLD_PARASITICS)))
+	$(call top_layout,flow/vperm/hold.tcl,hold,CORNER=FF ROUTE_THREADS=8 PARASITICS=$(abspath $(TOP_HOLD_PARASITICS)))
+
+$(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_HOLD_CHECK_PARASITICS)/FF.spef &: $(TOP_HOLD)
+	cp $(TOP_BUILD)/hold/final.def $(TOP_BUILD)/final/final.def
+	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_HOLD_CHECK_PARASITICS:/parasitics=)
+
+$(TOP_BUILD)/hold/check.txt: $(TOP_HOLD) $(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_HOLD_CHECK_PARASITICS)/FF.spef \
+		$(call content,scripts/check_hold_stage.py)
+	$(foreach corner,SS FF,$(call top_layout,flow/vperm/hold_timing.tcl,after_$(corner),CORNER=$(corner) \
+		TIMED_STAGE=hold LABEL=after PARASITICS=$(abspath $(TOP_HOLD_CHECK_PARASITICS)));)
+	python3 scripts/check_hold_stage.py $(@D) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# GDS: the cells' layouts and the slice's own GDS merged into a stage's DEF
+# by KLayout, with the technology file and cell lists of the slice's flow.
 $(TOP_BUILD)/%/final.gds: $(TOP_BUILD)/%/vperm.odb $(TOP_SLICE_GDS)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(SLICE_GDS_LEFS) $(abspath $(TOP_SLICE_LEF)),<lef-files>$(lef)</lef-files>)|' \
 		$(KIT_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
@@ -114,8 +152,8 @@ top-picture: $(TOP_PLACE)
 
 # Hand-off views of the top, each in a session of its own: the abstract with
 # the netlist and the functional constraints, and for each corner a timing
-# model and the parasitics, all from the ECO's database.
-TOP_VIEW_STAGE ?= eco
+# model and the parasitics, all from the last database.
+TOP_VIEW_STAGE ?= $(TOP_LAST_STAGE)
 TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_VIEWS := $(TOP_VIEWS_DIR)/vperm.lef \
 	$(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS_DIR)/vperm_$(firstword $(subst :, ,$(corner))).lib)
