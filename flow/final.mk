@@ -74,7 +74,7 @@ final-check:
 	python3 scripts/check_frame.py $(TOP_BUILD)/floorplan/vperm.def $(FINAL_TOP_BUILD)/final/final.def
 
 final-tie-check:
-	python3 scripts/check_ties.py $(FINAL_SLICE_BUILD)/final/vperm_slice.def $(FINAL_TOP_BUILD)/eco/final.def
+	python3 scripts/check_ties.py $(FINAL_SLICE_BUILD)/final/vperm_slice.def $(FINAL_TOP_BUILD)/$(TOP_LAST_STAGE)/final.def
 
 # sign-off of the final revision
 signoff-final: signoff-slice-final signoff-top-final
@@ -93,7 +93,7 @@ final-xcheck: $(FINAL_SRC)/applied
 
 final-scan-shift:
 	$(MAKE) scan-shift CHECKS_DIR=$(FINAL_DIR)/own-checks \
-		SCAN_SLICE_NETLIST=$(FINAL_SLICE_BUILD)/final/vperm_slice.v SCAN_TOP_NETLIST=$(FINAL_TOP_BUILD)/eco/vperm.v
+		SCAN_SLICE_NETLIST=$(FINAL_SLICE_BUILD)/final/vperm_slice.v SCAN_TOP_NETLIST=$(FINAL_TOP_BUILD)/$(TOP_LAST_STAGE)/vperm.v
 
 final-flat-timing:
 	$(MAKE) flat-timing CHECKS_DIR=$(FINAL_DIR)/own-checks \

@@ -41,7 +41,7 @@ $(METAL_TOP_BUILD)/synth/synth.v: $(METAL_RTL)/applied $(call content,constraint
 # The plan reads the netlist and DEF of the base top's last database.
 $(METAL_TOP_BUILD)/plan/edits.tcl: $(TOP_ECO) $(call content,flow/metal/plan.py)
 	mkdir -p $(@D)
-	python3 flow/metal/plan.py $(TOP_BUILD)/eco/vperm.v $(TOP_BUILD)/eco/final.def $@.new $(@D)/plan.txt \
+	python3 flow/metal/plan.py $(TOP_BUILD)/$(TOP_LAST_STAGE)/vperm.v $(TOP_BUILD)/$(TOP_LAST_STAGE)/final.def $@.new $(@D)/plan.txt \
 		> $(@D)/plan.log 2>&1 || { tail -20 $(@D)/plan.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 

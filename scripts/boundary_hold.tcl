@@ -1,10 +1,11 @@
 # The top's hold at the slices' input pins at FF, by pin group (not a check;
 # it measures the margins behind the slice's minimum input delays).
 #
-# The top's ECO database with the FF corner alone, the slices' fast view,
+# The top's last database with the FF corner alone, the slices' fast view,
 # sign-off's FF parasitics and the functional mode.
 #
-# Environment: SPEF (sign-off's FF.spef of the top), SLICE_VIEWS.
+# Environment: STAGE (the database to read), SPEF (sign-off's FF.spef of
+# the top), SLICE_VIEWS.
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/vperm/setup.tcl
@@ -13,7 +14,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 set slice_lib $slice_views/${slice_master}_fast.lib
 read_slice_timing
-load_stage eco
+load_stage $::env(STAGE)
 read_sdc $sdc_file
 read_spef $::env(SPEF)
 foreach {name patterns} {

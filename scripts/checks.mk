@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 FLAT_TIMING ?= tools/flat_timing.sh
 FLAT_ARRIVAL ?= tools/flat_arrival.sh
 
-latest_netlist = $(firstword $(wildcard $(foreach stage,eco final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
+latest_netlist = $(firstword $(wildcard $(foreach stage,hold eco final route place,$(BUILD_DIR)/$(1)/$(stage)/$(1).v)))
 SCAN_SLICE_NETLIST ?= $(call latest_netlist,vperm_slice)
 SCAN_TOP_NETLIST ?= $(call latest_netlist,vperm)
 
@@ -54,7 +54,7 @@ flat-arrival:
 # the spare clusters' ties and the top's revision ties in the routed layouts
 .PHONY: tie-check
 tie-check:
-	python3 scripts/check_ties.py $(SLICE_BUILD)/final/vperm_slice.def $(TOP_BUILD)/eco/final.def
+	python3 scripts/check_ties.py $(SLICE_BUILD)/final/vperm_slice.def $(TOP_BUILD)/$(TOP_LAST_STAGE)/final.def
 
 # targets that the sign-off command does not measure
 targets:
@@ -76,14 +76,14 @@ hold-groups:
 	mkdir -p $(MEASURE_DIR)
 	BUILD_DIR=$(abspath $(MEASURE_SLICE_BUILD)) LEVEL=vperm_slice STAGE=final OUT=$(abspath $(MEASURE_DIR))/hold_slice \
 		THREADS=4 $(PNR) scripts/hold_groups.tcl > $(MEASURE_DIR)/hold_slice.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_slice.log; exit 1; }
-	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views LEVEL=vperm STAGE=eco \
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views LEVEL=vperm STAGE=$(TOP_LAST_STAGE) \
 		OUT=$(abspath $(MEASURE_DIR))/hold_top THREADS=4 $(PNR) scripts/hold_groups.tcl > $(MEASURE_DIR)/hold_top.log 2>&1 \
 		|| { tail -5 $(MEASURE_DIR)/hold_top.log; exit 1; }
 	cat $(MEASURE_DIR)/hold_slice/groups.txt $(MEASURE_DIR)/hold_top/groups.txt
 
 west-leaves:
 	mkdir -p $(MEASURE_DIR)
-	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views STAGE=eco \
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views STAGE=$(TOP_LAST_STAGE) \
 		OUT=$(abspath $(MEASURE_DIR))/west_leaves.txt $(PNR) scripts/west_leaves.tcl > $(MEASURE_DIR)/west_leaves.log 2>&1 \
 		|| { tail -5 $(MEASURE_DIR)/west_leaves.log; exit 1; }
 	tail -n 1 $(MEASURE_DIR)/west_leaves.txt
@@ -102,7 +102,7 @@ BOUNDARY_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vperm/parasitics
 .PHONY: boundary-hold
 boundary-hold:
 	mkdir -p $(MEASURE_DIR)
-	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views \
+	BUILD_DIR=$(abspath $(MEASURE_TOP_BUILD)) SLICE_VIEWS=$(abspath $(MEASURE_SLICE_BUILD))/views STAGE=$(TOP_LAST_STAGE) \
 		SPEF=$(abspath $(BOUNDARY_TOP_PARASITICS))/FF.spef $(PNR) scripts/boundary_hold.tcl \
 		> $(MEASURE_DIR)/boundary_hold.log 2>&1 || { tail -5 $(MEASURE_DIR)/boundary_hold.log; exit 1; }
 	grep '^BOUNDARY' $(MEASURE_DIR)/boundary_hold.log
