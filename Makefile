@@ -21,7 +21,7 @@ all: slice-place synth-top
 # checks run on every landing, the final revision's and the metal change's
 # benches and reset checks included
 ci: names xcheck bench-slice bench-top slice-place slice-check equiv early-slice early-top \
-	final-xcheck bench-final metal-xcheck bench-metal
+	final-xcheck bench-final metal-xcheck bench-metal hold-stage-cases
 
 names:
 	sh tools/check_names.sh

@@ -14,3 +14,8 @@ xcheck:
 	$(SIM) -f $(XCHECK_DIR)/files.f --top reset_x_tb --seed 1 > $(XCHECK_DIR)/sim.log 2>&1 || (tail -20 $(XCHECK_DIR)/sim.log; false)
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
 	tail -2 $(XCHECK_DIR)/sim.log
+
+# the hold stage's check on a sound stage and on each fault it must catch
+.PHONY: hold-stage-cases
+hold-stage-cases:
+	python3 tests/hold_stage_cases.py
