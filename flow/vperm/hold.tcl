@@ -41,11 +41,13 @@ close $handle
 
 # Delay cells on the data leg, as the clock stage does for the west inputs:
 # each endpoint under the margin takes cells, sized at 95% of their FF
-# delay (OCV), before the input pin of the path's last cell, so that the
-# other inputs of that cell (a port register's enable) keep their setup.
-# Where that pin cannot keep the ECO's setup margin at SS after the cells'
-# delay and OCV, the next pin back takes them, and the endpoint's own pin
-# last. The delays at FF and SS are those of clock.tcl's table, at twice
+# delay (OCV), before the input pin of the path's last cell with more than
+# one input, so that the other inputs of that cell (a port register's
+# enable) keep their setup. The ECO's hold buffers behind a port
+# register's enable mux are passed over so. Where that pin cannot keep the
+# ECO's setup margin at SS after the cells' delay and OCV, the next such
+# pin back takes them, then the single-input cells' pins, and the
+# endpoint's own pin last. The delays at FF and SS are those of clock.tcl's table, at twice
 # the load of these legs: there an HB1xp67 added 11 to 13 ps of hold, not
 # 14.1, so the cells aim 5 ps beyond the margin as at the clock stage.
 set delay_cells {
@@ -68,12 +70,21 @@ foreach path $paths {
 
   # input pins of the data path, the startpoint's left out
   set pins {}
+  set gate_pins {}
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_port] &&
-        ![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend pins [get_full_name $pin]
-      dict set pin_objects [get_full_name $pin] $pin
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    lappend pins $name
+    dict set pin_objects $name $pin
+    if {$name ne $endpoint && [llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} {
+      lappend gate_pins $name
     }
   }
 
@@ -107,10 +118,14 @@ foreach path $paths {
     set slow_sum [expr {$slow_sum + $slow}]
   }
 
+  set candidates [lreverse $gate_pins]
+  foreach pin [lreverse $pins] {
+    if {$pin ni $candidates && $pin ne $endpoint} {
+      lappend candidates $pin
+    }
+  }
   if {[lindex $pins end] eq $endpoint} {
-    set candidates [concat [lreverse [lrange $pins 0 end-1]] [list $endpoint]]
-  } else {
-    set candidates [lreverse $pins]
+    lappend candidates $endpoint
   }
   set target ""
   foreach pin $candidates {
