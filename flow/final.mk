@@ -55,7 +55,9 @@ final-slice: $(FINAL_SLICE_BUILD)/synth/synth.v $(SLICE_FLOORPLAN)
 FINAL_TOP_MAKE = $(MAKE) TOP_BUILD=$(FINAL_TOP_BUILD) TOP_NETLIST=$(FINAL_TOP_BUILD)/synth/synth.v \
 	TOP_SLICE_VIEWS=$(FINAL_SLICE_BUILD)/views TOP_SLICE_GDS=$(FINAL_SLICE_BUILD)/final/final.gds \
 	TOP_FLOORPLAN_SCRIPT=flow/vperm/floorplan_final.tcl TOP_BASE_FLOORPLAN=$(TOP_FLOORPLAN) \
-	TOP_SIGNOFF=signoff/vperm_final.toml TOP_ECO_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.eco/parasitics
+	TOP_SIGNOFF=signoff/vperm_final.toml TOP_ECO_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.eco/parasitics \
+	TOP_HOLD_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.hold/parasitics \
+	TOP_HOLD_CHECK_PARASITICS=$(BUILD_DIR)/signoff/vperm_final.hold_check/parasitics
 
 final-top: $(FINAL_TOP_BUILD)/synth/synth.v $(TOP_FLOORPLAN) final-slice
 	$(FINAL_TOP_MAKE) top-final top-eco
@@ -71,7 +73,7 @@ final-check:
 	python3 scripts/check_frame.py $(TOP_BUILD)/floorplan/vperm.def $(FINAL_TOP_BUILD)/final/final.def
 
 final-tie-check:
-	python3 scripts/check_ties.py $(FINAL_SLICE_BUILD)/final/vperm_slice.def $(FINAL_TOP_BUILD)/eco/final.def
+	python3 scripts/check_ties.py $(FINAL_SLICE_BUILD)/final/vperm_slice.def $(FINAL_TOP_BUILD)/$(TOP_LAST_STAGE)/final.def
 
 # sign-off of the final revision
 signoff-final: signoff-slice-final signoff-top-final
@@ -90,7 +92,7 @@ final-xcheck: $(FINAL_SRC)/applied
 
 final-scan-shift:
 	$(MAKE) scan-shift CHECKS_DIR=$(FINAL_DIR)/own-checks \
-		SCAN_SLICE_NETLIST=$(FINAL_SLICE_BUILD)/final/vperm_slice.v SCAN_TOP_NETLIST=$(FINAL_TOP_BUILD)/eco/vperm.v
+		SCAN_SLICE_NETLIST=$(FINAL_SLICE_BUILD)/final/vperm_slice.v SCAN_TOP_NETLIST=$(FINAL_TOP_BUILD)/$(TOP_LAST_STAGE)/vperm.v
 
 final-flat-timing:
 	$(MAKE) flat-timing CHECKS_DIR=$(FINAL_DIR)/own-checks \
