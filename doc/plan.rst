@@ -822,6 +822,37 @@ at their registers' centroid: the group keeps other cells out of the
 strip, so the tree's leaf buffers had stood east of it, up to 55 um from
 their registers, and the top's ECO split leaves over 50 ps of slew at SS.
 
+The top's ECO repairs setup and hold in one session that holds both
+corners, and there the port budgets count from the register nearest the
+mean arrival over both corners. Sign-off times one corner a run and counts
+from the register nearest that corner's mean. In the spare-cell layouts
+the two registers differ by about 11 ps at FF, so a west input that the
+ECO left at +11.6 ps missed hold at sign-off by 4.7 ps. A hold stage
+therefore follows the ECO (``flow/vperm/hold.tcl``). It times FF alone,
+with the FF libraries, the slices' fast view and sign-off's FF parasitics
+of the ECO's DEF, and gives each endpoint under the repair's 10 ps margin
+delay cells on its data leg, before the last gate ahead of the register
+(for a port register, on the enable mux's data input, as the clock stage
+does). The cells are sized 5 ps beyond the margin, as at the clock stage,
+and a leg takes them only where its setup at SS keeps the ECO's 10 ps
+setup margin after their delay and OCV, read in an SS session on
+sign-off's SS parasitics. Only the new cells are legalized and only their
+nets are routed again. The stage is then judged on sign-off's parasitics
+of its own DEF (``scripts/check_hold_stage.py``): no new setup, slew, load
+or fanout violation at SS, no hold miss at FF, and every endpoint that it
+repaired at the margin. An endpoint that it did not touch can move a
+little when its neighbours are routed again, and is listed if it ends
+under the margin. When nothing is under the margin, the stage saves the
+ECO's database as its own.
+
+Even at FF alone the layout tool reads the west inputs' hold a few ps
+apart from sign-off: it picks the same reference register, but puts a
+clock arrival in front of the input delay that differs from sign-off's
+early arrival by 5.1 ps (base, in the inputs' favour) and 9.8 ps (final
+revision, against them). The margin covers the first, and the second cost
+the final revision's top 189 cells that sign-off did not ask for
+(runs/top_hold_stage.rst).
+
 Register files' clock
 ~~~~~~~~~~~~~~~~~~~~~
 

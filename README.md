@@ -203,7 +203,8 @@ reset check of both revisions, the sign-off groups lock, design, bench,
 coverage and mutants of both levels of the base and of the final top, the
 slice's flow from synthesis through global placement with its floorplan
 check, the equivalence of the synthesized and placed netlists with the RTL,
-and the early sign-off of both levels.
+the early sign-off of both levels, and the cases of the top's hold stage
+check (`tests/hold_stage_cases.py`).
 
 `make signoff` builds both levels of both revisions to GDS, runs the whole
 sign-off of all four configurations (with the release bars where nothing is
@@ -224,7 +225,10 @@ group, the west port registers' clock leaves, the register files' clock
 against the registers' and the top's hold at the slices' pins (none of
 these is a check), `make doc-picture` draws the
 pictures, and `make model` runs the protocol models (outside CI; it needs
-the Murphi model checker from the Debian package `rumur`). A stage reruns
+the Murphi model checker from the Debian package `rumur`). The top's last
+stage is a hold stage after its ECO (`build/vperm/hold/`), which `make
+top-eco` runs and judges (`check.txt`) before it copies the stage's DEF and
+GDS to the final folder (plan, "Port budgets and hold"). A stage reruns
 when the content of its scripts, constraints or RTL changes, not their
 dates.
 
