@@ -64,3 +64,5 @@ spare_cells,slice_route,0.063,0.000,0.015,,0,
 spare_cells,top_eco,0.035,0.000,0.012,,0,
 spare_cells,final_slice_route,0.048,0.000,0.014,,0,
 spare_cells,final_top_eco,0.085,0.000,0.010,,0,
+top_hold_stage,top_hold,0.042,0.000,0.010,,0,
+top_hold_stage,final_top_hold,0.072,0.000,0.010,,0,
