@@ -94,7 +94,8 @@ stage's result (109 repaired endpoints under the margin), on the stage's
 layout with three HB4xp67 ahead of the worst setup endpoint (a new setup
 miss at -254.7 ps), on an HB1xp67 driving a net of 66 pins (65 setup misses
 and 67 slew and load violations), on a missing report and on an unparsed
-line. ``make ci`` runs eleven such cases (``tests/hold_stage_cases.py``).
+line. Eleven such cases were run once, by a script that was then left
+out, since the project does not keep tests of its build scripts.
 With nothing under the margin, the stage run on its own result wrote a DEF
 equal to its input in 4 s.
 
