@@ -143,7 +143,40 @@ and SPEF views differ from the base, while its LEF is the same, so either
 drops into the same slot.
 
 Software and test tell them apart by the revision field, bits [7:0] of the
-``ID`` register at address 0x00. It reads 0x00 in the base and 0x01 in the
-final drop, so ``ID`` resets to 0x5650_1800 and 0x5650_1801 with the queue
-depth of 24. The base refuses a beat with ``idx_gen`` high, returns an
-all-zero result for it and sets ``STATUS.gen_refused``.
+``ID`` register at address 0x00, with the queue depth of 24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID`` after reset
+     - ``REPLAYs.lost`` (bit 16)
+     - Generated indices
+     - Views
+   * - 0x00, the base
+     - 0x5650_1800
+     - reads zero
+     - refused (``STATUS.gen_refused``, all-zero result)
+     - ``build/handoff/base/``
+   * - 0x01, the final revision
+     - 0x5650_1801
+     - yes
+     - yes
+     - ``build/handoff/final/``
+   * - 0x02, the base changed in metal
+     - 0x5650_1802
+     - yes
+     - refused, as in the base
+     - ``build/handoff/metal/``
+
+A change in metal keeps every cell of the base, its place and the fill,
+and the top's layers from M5 up with their vias: only the top's M1 to M4
+wiring and vias V1 to V3 change, and the slices are not touched. The LEF,
+the pins and the supply straps are the base's, so the changed block drops
+into the same place. Its netlist, Liberty and SPEF views differ from the
+base's, and the revision field tells the parts apart. Both levels carry
+spare cells for such changes (plan, "Spare cells"), and the top's revision
+bits are set by wiring, each bit between a tie cell of each value. The
+metal change of revision 0x02 is not yet signed off: it misses setup and
+the slew limit on the new paths (runs/metal_change.rst), so its views are
+for planning only.

@@ -248,6 +248,48 @@ runs and the other generated runs in a second.
 The final revision's sign-off goals read those figures. Its runs measured
 9 cycles and 512 bits a cycle (``vperm_final``, bench group).
 
+Runs of the lost flag
+---------------------
+
+``REPLAYs.lost`` (Interface, "Revisions") is tested by two runs that both
+the final revision's bench (``eco/final_lost_tb.patch`` on top of
+``eco/tb.patch``) and the bench of the base changed in metal
+(``eco/metal_tb.patch``, which expects ``ID`` 0x5650_1802) carry. The
+model reads each ``REPLAY`` register as ``{15'd0, lost, count}``; the final
+bench keeps bit 16 at zero on revision 0x00. A counter fills only at about
+three replay cycles in four (an index beat reaches at most four words of a
+bank in one slice), so each run takes about 96,000 cycles, 3 s in the
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``+test=lost``
+     - Slices 0 to 6 filled to 0xFFFF step by step: the flag stays clear
+       at 0xFFFE and 0xFFFF and is set by the first further replay cycle,
+       alone and inside a beat; with ``MODE.count_enable`` low nothing is
+       counted or lost; a write clears count and flag; ``rst_n`` falls at a
+       random time while full counters replay on every edge, and again in
+       mid-traffic, and the first register request after each reset,
+       raised in the first ``cfg_clk`` cycle, reads zero.
+   * - ``+test=lost_write``
+     - A write swept over the replay cycles of a beat in a slice that never
+       fills, to find the edge that it lands on, then writes to full
+       counters on the first uncounted cycle and on a cycle after the flag
+       is set: count and flag read zero afterwards, so the write wins.
+
+Both runs fail on the base RTL, whose bit 16 reads zero, and each of these
+changes to the flag's RTL fails at least one of them: the flag never set,
+set at 0xFFFE, set at 0xFFFF without a replay, not cleared by a write, not
+cleared by reset (from a power-up of zero), read at bit 17, or read from
+the next slice's flag. A flag set that wins over a same-edge write fails
+``+test=lost_write`` only. Not tested at the ports: the edge at which a
+change of ``MODE.count_enable`` takes effect, since the enable is
+registered again in the slice before it gates the replay; and the order
+of reset and flag on one edge, since ``rst_n`` is low for many edges.
+
 Protocol model cases
 --------------------
 
