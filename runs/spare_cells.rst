@@ -37,8 +37,8 @@ final slice       18        306    1.35% of 22,612  16.9 um      17.7 um     21 
 final top         20        340    1.27% of 26,821  59.4 um      68.4 um     60 um
 ================  ========  =====  ===============  ===========  ==========  =====
 
-The final revision's top breaks the bound, and ``make final-check`` fails on
-it:
+The final revision's top measured 68.4 um on its layout, over the bound,
+and the first version of ``make final-check`` failed on it:
 
 .. code-block:: text
 
@@ -61,6 +61,13 @@ clusters    insertion    layout
 22          49.5 um      57.1 um
 24          43.8 um      61.7 um
 ==========  ===========  ==========
+
+The bound is therefore held where the centres are chosen, where the
+placement stage stops if it is broken, and the checks of later layouts
+measure the distance and show it against the bound without failing on it
+(plan, "Spare cells"). The final top's 68.4 um stands as a known weakness:
+a change to the 20 deal registers in the north strip would find its
+nearest spares up to 68.4 um away.
 
 Layout stages
 -------------
