@@ -4,19 +4,19 @@ vperm,bench_equal_length_bits_per_cycle,485
 vperm,bench_latency_cycles,8
 vperm,bench_load_cycles,64
 vperm,bench_result_bits_per_cycle,512
-vperm,cell_area_um2,2903.18
+vperm,cell_area_um2,3066.84
 vperm,core_area_um2,91994.8
 vperm,die_area_um2,91994.8
 vperm,excepted_endpoints,812
 vperm,exceptions,10
-vperm,hold_slack_ns,0.010538
+vperm,hold_slack_ns,0.00501
 vperm,max_delays_ns,1
 vperm,period_ns,1.111
-vperm,power_mw,692.644
-vperm,setup_slack_ns,0.089275
-vperm,synth_cells,12631
-vperm,timed_endpoints,25036
-vperm,wire_length_um,462809
+vperm,power_mw,694.069
+vperm,setup_slack_ns,0.054899
+vperm,synth_cells,12589
+vperm,timed_endpoints,25116
+vperm,wire_length_um,459716
 vperm_final,bench_boundary_latency_cycles,8
 vperm_final,bench_equal_length_bits_per_cycle,485
 vperm_final,bench_generated_gather_bits_per_cycle,512
@@ -38,23 +38,41 @@ vperm_final,setup_slack_ns,0.109404
 vperm_final,synth_cells,12622
 vperm_final,timed_endpoints,25060
 vperm_final,wire_length_um,461110
+vperm_metal,bench_boundary_latency_cycles,8
+vperm_metal,bench_equal_length_bits_per_cycle,485
+vperm_metal,bench_latency_cycles,8
+vperm_metal,bench_load_cycles,64
+vperm_metal,bench_result_bits_per_cycle,512
+vperm_metal,cell_area_um2,3066.84
+vperm_metal,core_area_um2,91994.8
+vperm_metal,die_area_um2,91994.8
+vperm_metal,excepted_endpoints,844
+vperm_metal,exceptions,10
+vperm_metal,hold_slack_ns,0.00501
+vperm_metal,max_delays_ns,1
+vperm_metal,period_ns,1.111
+vperm_metal,power_mw,694.072
+vperm_metal,setup_slack_ns,-0.133131
+vperm_metal,synth_cells,12595
+vperm_metal,timed_endpoints,25132
+vperm_metal,wire_length_um,466120
 vperm_slice,bench_boundary_latency_cycles,8
 vperm_slice,bench_equal_length_bits_per_cycle,485
 vperm_slice,bench_latency_cycles,8
 vperm_slice,bench_load_cycles,64
 vperm_slice,bench_result_bits_per_cycle,512
-vperm_slice,cell_area_um2,2841.85
+vperm_slice,cell_area_um2,2905.31
 vperm_slice,core_area_um2,8084.2
 vperm_slice,die_area_um2,8137.04
 vperm_slice,excepted_endpoints,0
 vperm_slice,exceptions,2
-vperm_slice,hold_slack_ns,0.011526
+vperm_slice,hold_slack_ns,0.014392
 vperm_slice,period_ns,1.111
-vperm_slice,power_mw,85.2463
-vperm_slice,setup_slack_ns,0.106388
+vperm_slice,power_mw,85.4066
+vperm_slice,setup_slack_ns,0.071318
 vperm_slice,synth_cells,15190
-vperm_slice,timed_endpoints,16520
-vperm_slice,wire_length_um,252609
+vperm_slice,timed_endpoints,16592
+vperm_slice,wire_length_um,257227
 vperm_slice_final,bench_boundary_latency_cycles,8
 vperm_slice_final,bench_equal_length_bits_per_cycle,485
 vperm_slice_final,bench_generated_gather_bits_per_cycle,512
@@ -63,15 +81,15 @@ vperm_slice_final,bench_generated_result_bits_per_cycle,512
 vperm_slice_final,bench_latency_cycles,8
 vperm_slice_final,bench_load_cycles,64
 vperm_slice_final,bench_result_bits_per_cycle,512
-vperm_slice_final,cell_area_um2,3040.27
+vperm_slice_final,cell_area_um2,3130.78
 vperm_slice_final,core_area_um2,8084.2
 vperm_slice_final,die_area_um2,8137.04
 vperm_slice_final,excepted_endpoints,0
 vperm_slice_final,exceptions,2
-vperm_slice_final,hold_slack_ns,0.005818
+vperm_slice_final,hold_slack_ns,0.014033
 vperm_slice_final,period_ns,1.111
-vperm_slice_final,power_mw,85.5834
-vperm_slice_final,setup_slack_ns,0.053777
+vperm_slice_final,power_mw,85.7571
+vperm_slice_final,setup_slack_ns,0.060881
 vperm_slice_final,synth_cells,16233
-vperm_slice_final,timed_endpoints,16840
-vperm_slice_final,wire_length_um,259437
+vperm_slice_final,timed_endpoints,16912
+vperm_slice_final,wire_length_um,266537
