@@ -67,3 +67,8 @@ spare_cells,final_top_eco,0.085,0.000,0.010,,0,
 metal_eco_test,metal_route,,,,0,0,2903
 top_hold_stage,top_hold,0.042,0.000,0.010,,0,
 top_hold_stage,final_top_hold,0.072,0.000,0.010,,0,
+release_1_2,slice_signoff,0.071,0.000,0.014,,0,2905
+release_1_2,top_signoff,0.055,0.000,0.005,,0,3067
+release_1_2,metal_signoff,-0.133,-0.254,0.005,,0,3067
+release_1_2,final_slice_signoff,0.061,0.000,0.014,,0,3131
+release_1_2,final_top_signoff,0.072,0.000,0.011,,0,2980

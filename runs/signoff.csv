@@ -25,19 +25,19 @@ vperm_final,bench_generated_result_bits_per_cycle,512
 vperm_final,bench_latency_cycles,8
 vperm_final,bench_load_cycles,64
 vperm_final,bench_result_bits_per_cycle,512
-vperm_final,cell_area_um2,2932.71
+vperm_final,cell_area_um2,2979.51
 vperm_final,core_area_um2,91994.8
 vperm_final,die_area_um2,91994.8
-vperm_final,excepted_endpoints,812
+vperm_final,excepted_endpoints,844
 vperm_final,exceptions,10
-vperm_final,hold_slack_ns,0.008345
+vperm_final,hold_slack_ns,0.010502
 vperm_final,max_delays_ns,1
 vperm_final,period_ns,1.111
-vperm_final,power_mw,695.32
-vperm_final,setup_slack_ns,0.109404
-vperm_final,synth_cells,12622
-vperm_final,timed_endpoints,25060
-vperm_final,wire_length_um,461110
+vperm_final,power_mw,696.865
+vperm_final,setup_slack_ns,0.071561
+vperm_final,synth_cells,12608
+vperm_final,timed_endpoints,25172
+vperm_final,wire_length_um,464509
 vperm_metal,bench_boundary_latency_cycles,8
 vperm_metal,bench_equal_length_bits_per_cycle,485
 vperm_metal,bench_latency_cycles,8

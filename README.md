@@ -19,127 +19,148 @@ west port registers' placement region shaded in the west strip, the M7
 supply pairs north to south over everything and the M6 straps east to west
 (`make doc-picture`). The slice's own picture is in the plan.
 
+## Release 1.2
+
+Release 1.2 prepares the base for a late change made in metal alone, and
+makes one such change:
+
+* **Spare cells** in the base layers of both levels of both revisions:
+  clusters of 17 cells of the design's own kinds (inverters, a buffer,
+  NAND2, NOR2, AOI21, OAI21, AO22 as a two-input mux, two scan flops and a
+  tie cell of each value), 18 in a slice and 20 in the top, placed
+  farthest-first among the registers after the first global placement and
+  fixed there (doc/plan.rst, "Spare cells"). The spare flops are on `clk`,
+  `scan_en` and the scan chains (review R27).
+* **Revision bits that metal can set**: `ID[7:0]` comes from the wrapper
+  `vperm_revision` in the top, which synthesis keeps as a black box, with
+  a tie cell of each value beside every bit (plan, "Revision bits"). The
+  scan stitch keeps those ties and the spares' ties by name, and `make
+  tie-check` counts them (R26).
+* **The change**, specified in doc/interface.rst: `REPLAY0` to `REPLAY7`
+  gain bit 16, `lost`, set when a replay cycle is not counted because the
+  counter holds 0xFFFF. The final revision (0x01) has it in its RTL
+  (`eco/rtl.patch`); the base gets it in metal as revision 0x02
+  (`eco/metal_rtl.patch`, configuration `vperm_metal`), made from the base
+  top's last database by spare cells alone and routed on M2 to M4 with
+  every other wire held (plan, "How a metal change is made"; R24).
+* **A hold stage after the top's ECO** that times FF alone, as sign-off
+  does, and puts delay cells on the few endpoints that the ECO's
+  two-corner session left under the margin (runs/top_hold_stage.rst).
+
+**Status.** The figures below come from one `make signoff
+SIGNOFF_RECORD=1` in the development build folder on the content of commit
+`8ade5ee`, whose layouts were built from their sources there (the stages
+whose inputs had not changed were kept); a `make signoff` from a clean
+checkout has not been run for release 1.2. `vperm_slice`,
+`vperm_slice_final` and `vperm_final` end SIGNOFF PASS; `vperm`'s whole
+run passed every check but `levels`, whose slice report a second slice run
+had emptied meanwhile, and `levels`, `power` and `ir` pass when run again
+(runs/release_1_2.rst); `vperm_metal` ends SIGNOFF OPEN: every other check
+of the change passes
+(frozen with the base layers and M5 to M7 held, equivalence with the
+patched RTL, the RTL check, crossings, routing, DRC, LVS, bench, coverage
+and mutants), but the change misses setup at SS by 0.133 ns on
+3 endpoints and the slew limit on 17 pins, both in
+[signoff/pending](signoff/pending). Four placements of the change were
+tried, and the cause is the spare rule: the register port has one cluster
+within 10 um and the change needs about 55 cells there, so the rest sit
+45 to 110 um away behind x1 drivers ([runs/metal_change.rst](runs/metal_change.rst)).
+
+Release 1.1 was commit `c17c890` (runs/release_1_1.rst) and stays
+buildable from that commit with `make signoff`; release 1.0 was `29037da`.
+
+### Against release 1.1
+
+Both revisions, release 1.1 from its release run on `c17c890`, release 1.2
+from the run above. Hold cells are repair's hold buffers and the delay
+cells, counted in each level's last database (`make hold-groups`,
+`make final-hold-groups`).
+
+| Figure | 1.1 base | 1.2 base | 1.1 final | 1.2 final |
+|---|---|---|---|---|
+| Spare cells in a slice (share of its placed cells) | none | 306 (1.49%) | none | 306 (1.39%) |
+| Spare cells in the top (share) | none | 340 (1.36%) | none | 340 (1.43%) |
+| Largest register distance to a cluster, slice (bound 21 um at insertion) | | 18.7 um | | 17.7 um |
+| Largest register distance to a cluster, top (bound 60 um at insertion) | | 51.0 um | | 68.4 um (over, on the layout) |
+| Placed cells in the unit, fill and taps left out (about 190,000) | 182,515 | 188,935 | 193,354 | 200,277 |
+| Slice placed cells | 20,019 | 20,483 | 21,371 | 22,072 |
+| Top placed cells | 22,363 | 25,071 | 22,386 | 23,701 |
+| Hold cells in a slice | 478 | 601 | 616 | 1,135 |
+| Hold cells in the top | 3,047 | 5,063 | 3,061 | 3,530 |
+| Hold cells in the unit | 6,871 | 9,871 | 7,989 | 12,610 |
+| Slice cell area | 2,841.8 um2 | 2,905.3 um2 | 3,040.3 um2 | 3,130.8 um2 |
+| Top cell area | 2,903.2 um2 | 3,066.8 um2 | 2,932.7 um2 | 2,979.5 um2 |
+| Slice power on its workload | 85.25 mW | 85.41 mW | 85.58 mW | 85.76 mW |
+| Unit power on the top's workload | 692.64 mW | 694.07 mW | 695.32 mW | 696.87 mW |
+| Setup at SS: slice, top, flat | +0.106, +0.089 ns, +85.1 ps | +0.071, +0.055 ns, +47.1 ps | +0.054, +0.109 ns, +53.6 ps | +0.061, +0.072 ns, +60.9 ps |
+| Hold: slice, top, flat at FF | +0.012, +0.011 ns, +10.5 ps | +0.014, +0.005 ns, +0.9 ps | +0.006, +0.008 ns, +10.6 ps | +0.014, +0.011 ns, +10.5 ps |
+
+The spares cost more than their own cells. Their own area is 37.0 um2 in a slice (1.3% of its cell area) and 41.1 um2 in the top (1.3%)
+and their leakage about 17 nW a slice and 19 nW in the top at TT by the kit's tables (the mean over input states), 0.15 uW in the unit, against 2.1 mW of slice leakage that the register files dominate. But the hold cells of the unit rose by 44%
+(base) and 58% (final), most of them on the top's west inputs and result
+outputs and in the final slice's scan hops and register file inputs, and
+the top's setup margin fell from +0.089 to +0.055 ns; the cause is not
+found beyond the placement that the fixed clusters change
+(runs/spare_cells.rst). The margins are those of release 1.1 (8 ps hold
+uncertainty, the repair's 10 ps hold margin, 5% OCV).
+
+The metal change (`vperm_metal`, from the base top's last database)
+changes 114 nets and adds 6.80 mm (M2 0.09, M3 2.55, M4 4.16 mm) of wire on M2 to M4, with no cell
+added, removed, moved or resized (sign-off's frozen check, which also
+holds M5 to M7 and V4 to V6 without exception). It takes 59 spare
+cells: 8 flops, 8 AOI21, 7 AO22, 13 NAND2 (3 of them OAI21 with an input tied), 10 NOR2 (4 of them OAI21), 5 inverters, 7 buffers and 1 OAI21, and bit 1 of the revision moves from its low tie to its high tie. The spares left in the south strip's clusters are
+8 AO22, 8 AOI21, 2 buffers, 9 flops, 9 inverters, 5 NAND2, 8 NOR2 and 8 OAI21, in 7 clusters.
+
 ## Release 1.1
 
-Release 1.1 is both revisions of the unit, each signed off at both levels:
-
-* the base revision (`ID` revision 0x00), which ships with the current core
-  stepping, from `rtl/`;
-* the final revision (`ID` revision 0x01), which adds generated indices
-  (`base + stride * n`, doc/interface.rst, "Generated indices") for the next
-  stepping, from `rtl/` with `eco/rtl.patch`, laid out in the base's
-  floorplan databases, so that its outline, pins, slice and macro places,
-  taps and supply grid are the base's.
-
-**All four configurations end SIGNOFF PASS** in `make signoff` on a clean
-checkout of commit `c17c890`, each with the release bars, and the
-project's own checks pass on both revisions, flat timing included
-([runs/release_1_1.rst](runs/release_1_1.rst)). Nothing is pending:
-[signoff/pending](signoff/pending) is empty.
-
-Release 1.1 takes out the hold padding of release 1.0 at its causes, with
-the function, outlines, pins, macro places, supply grid and margins (8 ps
-of hold uncertainty, the repair's 10 ps hold margin at every stage, 5%
-OCV) unchanged ([runs/hold_groups_release_1_0.rst](runs/hold_groups_release_1_0.rst),
-[runs/hold_recovery.rst](runs/hold_recovery.rst), doc/plan.rst, "Port
-budgets and hold"):
-
-* the top's west data inputs take the kit's delay cells on their data
-  legs, between the port buffer and the enable mux, sized to each input's
-  hold at FF, rather than six buffers behind the mux that the enables
-  passed too; the west inputs' layout pad of 22 ps is gone, since with
-  the top's tree balanced to the slices' mean the unit's mean arrival
-  lies within 4 ps of the top's at FF, which the repair's margin covers;
-* the slice's register files are clocked early on purpose, from two levels
-  of the tree above the leaves (plan, "Register files' clock");
-* the slice's minimum input delays rose by 15 ps (50 ps on the source hop,
-  35 ps on the north inputs) on the boundary margins measured again on
-  release 1.0;
-* both levels reorder their scan chains by clock leaf once the tree stands
-  (plan, "Scan chains by clock leaf");
-* the west port registers' clock leaf buffers stand in their strip, at
-  their registers' centroid.
-
-Release 1.0 was commit `29037da` (runs/release_1_0.rst); it stays
-buildable from that commit with `make signoff`. The commits after
-`c17c890` change documents and comments only: the top's constraints gained
-release 1.1's clock figures in the comment beside the west inputs.
-
-### Against release 1.0
-
-Both from `make signoff` on a clean checkout: release 1.0 at `29037da`,
-release 1.1 at `c17c890`. Hold cells are the cells put in for hold,
-repair's buffers and the delay cells, counted in each level's last
-database.
-
-| Figure (aim) | 1.0 base | 1.1 base | 1.0 final | 1.1 final |
-|---|---|---|---|---|
-| Hold cells in a slice (at least halved) | 2,403 | 478 | 1,999 | 616 |
-| Hold cells in the top (at least halved) | 7,853 | 3,047 | 7,255 | 3,061 |
-| Hold cells in the unit | 27,077 | 6,871 | 23,247 | 7,989 |
-| Placed cells in the unit, fill and taps left out (about 190,000) | 201,663 | 182,515 | 207,558 | 193,354 |
-| Slice placed cells | 21,764 | 20,019 | 22,543 | 21,371 |
-| Top placed cells | 27,551 | 22,363 | 27,214 | 22,386 |
-| Slice cell area | 2,981.8 um2 | 2,841.8 um2 | 3,138.8 um2 | 3,040.3 um2 |
-| Top cell area | 3,312.6 um2 | 2,903.2 um2 | 3,324.7 um2 | 2,932.7 um2 |
-| Slice power on its workload | 85.46 mW | 85.25 mW | 85.68 mW | 85.58 mW |
-| Unit power on the top's workload | 695.16 mW | 692.64 mW | 697.11 mW | 695.32 mW |
-| West port registers' leaves with the buffer in their registers' box | 0 of 42 | 47 of 51 (others at most 5.1 um outside) | 0 of 60 | 58 of 61 (at most 4.7 um outside) |
-| ECO's clock leaf splits | 8 | 1, not a port register leaf | 1 (and 10 upsized) | 1, not a port register leaf |
-
-Every aim of the change is met. Hold cells fell by 80% (base) and 69%
-(final) in the slice and by 61% and 58% in the top. The unit's placed
-cells are now 3.9% under the specification's about 190,000 in the base and
-1.8% over it in the final revision, against 6.1% and 9.2% over it in
-release 1.0. Cell area fell by 4.7% and 3.1% in the slice and by 12.4% and
-11.8% in the top, and power on the workloads by 0.1 to 0.4%. Sign-off
-passes with the release bars at all four configurations, with flat timing
-in both modes, scan shift through every chain, the four-state reset check,
-`make targets` and `make final-check`, and the margins are those of
-release 1.0. One aim-adjacent figure moved the other way: the final
-slice's sign-off hold is +5.8 ps at SS (release 1.0: +10.0 ps), on a north
-input with its raised budget; it passes, and the flow's repair kept its
-10 ps margin on its own extraction (runs/release_1_1.rst).
+Release 1.1 (commit `c17c890`, [runs/release_1_1.rst](runs/release_1_1.rst))
+took out the hold padding of release 1.0 at its causes: delay cells on the
+top's west data legs sized to each input's hold at FF, the register files
+clocked early on purpose, the slice's input budgets from measured margins,
+and the scan chains reordered by clock leaf (runs/hold_recovery.rst). Its
+whole sign-off passed with the release bars at all four configurations,
+from a clean checkout.
 
 ## Targets and results
 
-Every figure below comes from the release run on commit `c17c890`:
-sign-off's figures from its four whole runs, the rest from the own checks
-that the rule runs afterwards (`make own-checks`). Sign-off's recorded
-figures are in [runs/signoff.csv](runs/signoff.csv).
+Every figure below comes from the run of release 1.2 described above:
+sign-off's figures from its whole runs (recorded in
+[runs/signoff.csv](runs/signoff.csv)), the rest from the own checks run
+afterwards on the same layouts (`make own-checks`). "Metal" is the base
+changed in metal (`vperm_metal`); its slices are the base's.
 
-| Target (specification) | Base | Final | Source |
-|---|---|---|---|
-| Latency, index beat to result, conflict-free: at most 9 cycles | 8 | 8 (index), 9 (generated) | bench, `+test=workload`, `+test=generated_workload` |
-| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512; generated 512 | bench |
-| Load of a 64-beat group: at most 64 cycles | 64 | 64 | bench |
-| Slice about 16,000 cells (planned, with the drop) | 15,190 synthesized; 20,019 placed | 16,233 synthesized; 21,371 placed | sign-off, final netlists |
-| Top about 14,000 cells | 12,631 synthesized; 22,363 placed | 12,622 synthesized; 22,386 placed | sign-off, final netlists |
-| About 190,000 placed cells | 182,515 (8 slices and the top) | 193,354 | final netlists |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.106 ns; top +0.089 ns; flat +85.1 ps | slice +0.054 ns; top +0.109 ns; flat +53.6 ps | sign-off; flat timing |
-| Hold at SS and FF, 8 ps | slice +0.012 ns; top +0.011 ns; flat +10.5 ps at FF | slice +0.006 ns; top +0.008 ns; flat +10.6 ps at FF | sign-off; flat timing |
-| Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
-| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the same outline | `make targets`, sign-off routing |
-| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same outline | `make targets`, sign-off routing |
-| Frozen outlines: slice 8,130 to 8,140 um2, top 91,900 to 92,000 um2 | 8,137 and 91,995 um2 | 8,137 and 91,995 um2 | sign-off goals |
-| Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | the same | `make targets` |
-| SLVT at most 28% of cells per level | slice 2.9%, top 12.2% | slice 3.3%, top 11.9% | final netlists |
-| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.65%, top 1.23%, 1.88% together | slice 0.48%, top 1.49%, 1.97% together | sign-off |
-| Power on the workload | 693 mW, 85.2 mW a slice | 695 mW, 85.6 mW a slice | sign-off |
-| Scan shift through every chain | 8 slice chains, 9 top chains through all slices | the same | `make scan-shift`, `make final-scan-shift` |
-| Outline, pins, macros and grid of the base (final) |  | 10 of 10 frame rules at both levels; the same LEF pins | `make final-check`, `make handoff` |
+| Target (specification) | Base | Metal | Final | Source |
+|---|---|---|---|---|
+| Latency, index beat to result, conflict-free: at most 9 cycles | 8 | 8 | 8 (index), 9 (generated) | bench, `+test=workload`, `+test=generated_workload` |
+| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512 | 512; generated 512 | bench |
+| Load of a 64-beat group: at most 64 cycles | 64 | 64 | 64 | bench |
+| Slice about 16,000 cells (planned, with the drop) | 15,190 synthesized; 20,483 placed | the base's | 16,233 synthesized; 22,072 placed | sign-off, final netlists |
+| Top about 14,000 cells | 12,589 synthesized; 25,071 placed | 12,596 synthesized; 25,071 placed | 12,608 synthesized; 23,701 placed | sign-off, final netlists |
+| About 190,000 placed cells | 188,935 (8 slices and the top) | 188,935 | 200,277 | final netlists |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.071 ns; top +0.055 ns; flat +47.1 ps | top -0.133 ns, flat -133.9 ps (open) | slice +0.061 ns; top +0.072 ns; flat +60.9 ps | sign-off; flat timing |
+| Hold at SS and FF, 8 ps | slice +0.014 ns; top +0.005 ns; flat +0.9 ps at FF | top +0.005 ns; flat +0.9 ps at FF | slice +0.014 ns; top +0.011 ns; flat +10.5 ps at FF | sign-off; flat timing |
+| Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | the base's | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
+| Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the base's | the same outline | `make targets`, sign-off routing |
+| Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same | the same outline | `make targets`, sign-off routing |
+| Frozen outlines: slice 8,130 to 8,140 um2, top 91,900 to 92,000 um2 | 8,137 and 91,995 um2 | the same | 8,137 and 91,995 um2 | sign-off goals |
+| Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | the same | the same | `make targets` |
+| SLVT at most 28% of cells per level | slice 2.4%, top 10.3% | top 10.2% | slice 3.6%, top 12.3% | final netlists |
+| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.49%, top 1.32%, 1.80% together | slice 0.49%, top 1.32%, 1.80% together | slice 0.53%, top 1.38%, 1.91% together | sign-off |
+| Power on the workload | 694 mW, 85.4 mW a slice | 694 mW | 697 mW, 85.8 mW a slice | sign-off |
+| Scan shift through every chain | 8 slice chains, 9 top chains through all slices, spare flops included | the same, with the flops that the change takes | the same | `make scan-shift`, `make metal-scan-shift`, `make final-scan-shift` |
+| Outline, pins, macros and grid of the base | | base layers, pins, outline, ports and M5 to M7 unchanged | 10 of 10 frame rules at both levels; the same LEF pins | sign-off frozen, `make final-check`, `make handoff` |
 
-The whole unit places 182,515 cells in the base and 193,354
-in the final revision (eight slices and the top, hold, repair and port
-buffers included), against the specification's about 190,000. The slice's
-planned size is about 16,000 synthesized cells (15,190 in the base and
-7% more with the final drop); the first estimate of 22,000 was made before
-the queue depth was set. The IR drop judges each register file macro at
-its Liberty power at 900 MHz, about 4.8 mW, above the specification's
-1.5 mW (doc/plan.rst, "Power grid and IR drop").
+The whole unit places 188,935 cells in the base and 200,277 in the final
+revision (eight slices and the top, spare, hold, repair and port buffers
+included), against the specification's about 190,000. The slice's planned
+size is about 16,000 synthesized cells (15,190 in the base and 7% more
+with the final drop). The IR drop judges each register file macro at its
+Liberty power at 900 MHz, about 4.8 mW, above the specification's 1.5 mW
+(doc/plan.rst, "Power grid and IR drop").
 
 The cost of the final drop against the base, level by level, is in
-[doc/final_drop_cost.rst](doc/final_drop_cost.rst).
+[doc/final_drop_cost.rst](doc/final_drop_cost.rst) (release 1.1's
+figures).
 
 ## Status
 
@@ -151,9 +172,9 @@ Closed:
   of lines and branches at both levels, mutants above both bars in both
   revisions), constraints by mode, synthesis and equivalence, and the
   four-state reset check of both revisions.
-* Both levels of both revisions through GDS, the tops with their ECO, and
-  whole sign-off runs that pass with the release bars (releases 1.0 and
-  1.1).
+* Both levels of both revisions through GDS, the tops with their ECO and
+  hold stage, and whole sign-off runs that pass (releases 1.0 and 1.1 with
+  the release bars, release 1.2 recorded).
 * The hold padding taken out at its causes (release 1.1,
   runs/hold_recovery.rst): the unit's hold cells fell from 27,077 to
   6,871 (base) and from 23,247 to 7,989 (final).
@@ -164,34 +185,58 @@ Closed:
   rather than their latest register (runs/top_clock_mean_arrival.rst).
 * Flat timing, scan shift through every chain, the four-state reset check,
   the targets that sign-off does not measure and the frame check on both
-  revisions (runs/release_1_1.rst).
-* Hand-off views of both revisions with the same LEF pins
-  (`make handoff`, doc/integration.rst).
-* Review cases R1 to R23 (doc/design_review.rst), R4, R15 and R17 by the
-  final revision's runs, R19 to R23 by release 1.1's.
+  revisions, and all but flat timing on the metal change.
+* Review cases R1 to R28 (doc/design_review.rst), R4, R15 and R17 by the
+  final revision's runs, R19 to R23 by release 1.1's, R24 to R28 by
+  release 1.2's (frozen check of `vperm_metal`, both benches, `make
+  tie-check`, scan shift on the base and `vperm_metal`, the interface's
+  table of revisions).
+* Release 1.2's spare cells and revision bits in both revisions, with the
+  spare rule in the floorplan and frame checks and the ties counted in the
+  routed layouts (runs/spare_cells.rst), the top's hold stage
+  (runs/top_hold_stage.rst), `REPLAYs.lost` in the final revision and in
+  the metal change's RTL and benches, and the metal change's method: base
+  layers and M5 to M7 held, equivalence and the RTL check passing
+  (runs/metal_change.rst).
+* Hand-off views of the base, the metal change and the final revision
+  with the same LEF pins (`make handoff`, doc/integration.rst).
 
 Open:
 
-* Nothing is pending at sign-off. Known weaknesses are listed where they
-  stand: the mutant survivors that no sequence at the ports can reveal
-  (doc/verification.rst, "Mutant survivors"), the macro's typical-only
-  timing view behind every macro path (doc/integration.rst), and from
-  release 1.1 (runs/hold_recovery.rst, runs/release_1_1.rst):
-  the final top's result outputs keep 699 hold cells
-  from global route that they do not need on extracted wires (44.7 ps of
-  hold at the least with them), and repairing to 0 there did not take
-  them out reliably; the slices' registers are clocked about 20 ps later
-  from their pin than in release 1.0, since the tree is evened out with the
-  register files clocked early (left as built it cost 140 and 338 more hold
-  cells); the final slice's sign-off hold is +5.8 ps at SS on a north input
-  (+10.0 ps in release 1.0); and 4 of 51 (base) and 3 of 61 (final) west
-  port register leaves also clock flops outside the strip, so their
-  buffers stand up to 5.1 um outside their port registers' box.
+* The metal change (`vperm_metal`) misses setup at SS by 0.133 ns on 3
+  endpoints and the slew limit on 17 pins at SS, both in
+  [signoff/pending](signoff/pending), after four placements of the change
+  (runs/metal_change.rst); `make metal-flat-timing` fails with the same
+  miss (-133.9 ps). The cause is the spare rule's density in the register
+  port, which the rule, set before the change, is not moved for.
+* Release 1.2 has not been run by `make signoff` from a clean checkout
+  with an empty build folder; its figures come from the development build
+  folder (above).
+* The spares cost hold cells beyond their own: 9,871 in the base unit and
+  12,610 in the final unit, against 6,871 and 7,989 in release 1.1, and
+  the top's setup margin fell to +0.055 ns (base); the cause is not found
+  beyond the placement that the fixed clusters change. Flat hold at FF is
+  +0.9 ps in the base (release 1.1: +10.5 ps).
+* The final revision's top measured 68.4 um from a register to its
+  nearest cluster on its layout, over the 60 um bound that holds where
+  the clusters are placed (runs/spare_cells.rst).
+* The top's hold stage leaves a few ps between the layout tool's reading
+  of the west inputs' reference clock and sign-off's (runs/top_hold_stage.rst).
+* Known weaknesses from earlier releases stand: the mutant survivors that
+  no sequence at the ports can reveal (doc/verification.rst, "Mutant
+  survivors"), the macro's typical-only timing view behind every macro
+  path (doc/integration.rst), the slices' registers clocked about 20 ps
+  later from their pin than in release 1.0, and the west port register
+  leaves that also clock flops outside the strip (release 1.1,
+  runs/hold_recovery.rst). The lost flag's tests leave two cases untested
+  at the ports (doc/verification.rst, "Runs of the lost flag").
 
 RTL freeze: the base RTL was frozen at commit `df896d3`, and commit
 `b504913` added the slice's `slice_id[2:0]` pins (review R15), since the
 final drop cannot add a pin. The final revision is the patch
-`eco/rtl.patch` on that RTL. The outlines are 97.848 x 83.160 um
+`eco/rtl.patch` on that RTL. Release 1.2 added the revision wrapper to the
+base RTL (its reason: the metal change's revision bits), and the
+equivalence and RTL checks of both levels pass with it. The outlines are 97.848 x 83.160 um
 (8,137 um2) for the slice and 439.074 x 209.520 um (91,995 um2) for the
 top, in both revisions.
 
@@ -199,50 +244,44 @@ top, in both revisions.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
 it with four jobs. It runs the name check of the tool layer, the four-state
-reset check of both revisions, the sign-off groups lock, design, bench,
-coverage and mutants of both levels of the base and of the final top, the
-slice's flow from synthesis through global placement with its floorplan
-check, the equivalence of the synthesized and placed netlists with the RTL,
-the early sign-off of both levels, and the cases of the top's hold stage
-check (`tests/hold_stage_cases.py`).
+reset check of the base, the final revision and the metal change's RTL,
+the sign-off groups lock, design, bench, coverage and mutants of both
+levels of the base, of the final top and of the metal change (whose bench
+holds the runs of the lost flag), the slice's flow from synthesis through
+global placement with its floorplan check and spare rule, the equivalence
+of the synthesized and placed netlists with the RTL, and the early
+sign-off of both levels.
 
-`make signoff` builds both levels of both revisions to GDS, runs the whole
-sign-off of all four configurations (with the release bars where nothing is
-pending) and then the own checks (`make own-checks`). `make signoff
-SIGNOFF_RECORD=1` writes runs/signoff.csv instead of applying the release
-bars, which compare with it. Other targets: `make slice-final slice-views`
-and `make top-final top-eco` build the base's levels, `make final-slice` and
-`make final-top` the final revision's, `make final-check` compares the final
+`make signoff` builds both levels of both revisions to GDS and the metal
+change on the base top's last database, runs the whole sign-off of all
+five configurations (with the release bars where nothing is pending) and
+then the own checks (`make own-checks`). `make signoff SIGNOFF_RECORD=1`
+writes runs/signoff.csv instead of applying the release bars, which compare
+with it. Other targets: `make slice-final slice-views` and `make top-final
+top-eco` build the base's levels, `make final-slice` and `make final-top`
+the final revision's, `make metal-final` the metal change (`make
+metal-synth` its reference netlist), `make final-check` compares the final
 layouts with the base's floorplans and holds their spare clusters to the
 rule, `make tie-check` and `make final-tie-check` count the spare clusters'
-ties and the top's revision ties in the routed layouts, `make handoff` gathers the hand-off
-views of both revisions in `build/handoff/base/` and `build/handoff/final/`
-and checks that their LEF pins are the same, `make flat-arrival` and `make
-final-flat-arrival` print the mean clock arrival by register group, `make
-hold-groups`, `make west-leaves`, `make macro-clock` and `make
-boundary-hold` (and their `final-` twins) measure the hold cells by path
-group, the west port registers' clock leaves, the register files' clock
-against the registers' and the top's hold at the slices' pins (none of
-these is a check), `make doc-picture` draws the
+ties and the top's revision ties in the routed layouts, `make handoff`
+gathers the hand-off views of the base, the metal change and the final
+revision in `build/handoff/` and checks that their LEF pins are the same,
+`make flat-arrival` and `make final-flat-arrival` print the mean clock
+arrival by register group, `make hold-groups`, `make west-leaves`, `make
+macro-clock` and `make boundary-hold` (and their `final-` twins) measure
+the hold cells by path group, the west port registers' clock leaves, the
+register files' clock against the registers' and the top's hold at the
+slices' pins (none of these is a check), `make doc-picture` draws the
 pictures, and `make model` runs the protocol models (outside CI; it needs
 the Murphi model checker from the Debian package `rumur`). The top's last
 stage is a hold stage after its ECO (`build/vperm/hold/`), which `make
 top-eco` runs and judges (`check.txt`) before it copies the stage's DEF and
-GDS to the final folder (plan, "Port budgets and hold"). A stage reruns
-when the content of its scripts, constraints or RTL changes, not their
-dates.
-
-`make metal-final` makes a metal-only ECO of the top. `METAL_EDITS` (default
-`build/metal/vperm/edits.tcl`) is a Tcl file of connection edits on existing
-cells, which the layout tool applies to `METAL_START` (default the top's ECO
-database). A second session reads the patched DEF, holds every unchanged net
-as special wiring and routes only the changed nets on M2 to M4, and their
-wiring is then spliced into the patched DEF. Cells, fill, supply wiring,
-every other net and M5 to M7 thus stay byte for byte as at the start.
-`build/metal/vperm/final/` gets `final.def`, `final.gds` and `nets.rpt` (the
-changed nets' wire length by layer), and `make metal-check` compares the
-result with `METAL_START_DEF`. An edit that touches a net with wires on M5
-or above stops the stage, because those layers must not change.
+GDS to the final folder. The metal change (`flow/metal.mk`) plans spare
+cells into the change, applies the edits, routes the changed nets on M2 to
+M4 with every other wire held, splices their wiring into the patched DEF
+and streams the GDS; a routing round that leaves violations is planned
+again without the spares nearest them. A stage reruns when the content of
+its scripts, constraints or RTL changes, not their dates.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD, Verilator, KLayout, Python 3, the ASAP7 platform of
