@@ -86,5 +86,13 @@ Not run
 -------
 
 ``make signoff`` from a clean checkout with an empty build folder, so the
-release bars were not applied to these figures. ``make handoff`` ran after
-the sign-off runs on the same layouts (see the README for its result).
+release bars were not applied to these figures.
+
+``make handoff`` ran after the sign-off runs on the same layouts. It built
+the views of the base, the metal change and the final revision in
+``build/handoff/``, and the LEF pin checks pass:
+
+.. code-block:: text
+
+   pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against final)
+   pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against metal)

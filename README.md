@@ -199,7 +199,8 @@ Closed:
   layers and M5 to M7 held, equivalence and the RTL check passing
   (runs/metal_change.rst).
 * Hand-off views of the base, the metal change and the final revision
-  with the same LEF pins (`make handoff`, doc/integration.rst).
+  with the same LEF pins (`make handoff` on release 1.2's layouts,
+  doc/integration.rst).
 
 Open:
 
