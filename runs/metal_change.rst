@@ -94,6 +94,19 @@ reached zero; the best has 4 setup endpoints and 25 slew pins. The
 change therefore stays open in ``vperm_metal``'s sign-off (signoff/pending),
 with the checks of the method itself passing.
 
+The count alone shows why no placement reached zero. The four clusters
+within 110 um of the register block (18, 7, 10 and 0) hold 60 spare logic
+cells: 8 each of flops, AOI21, AO22, NAND2, NOR2, OAI21 and inverters, and
+4 buffers. The release plan needs 8 flops, 8 AOI21, 7 AO22, 5 inverters and
+24 cells from the NAND2, NOR2 and OAI21 pool (13 NAND2, 10 NOR2 and the
+final OAI21), which is exactly the 24 that those clusters hold, with room
+for no more than their 4 buffers. The second routing round gave up two of
+cluster 18's spares (an AOI21 and a NAND2) for M2 violations beside held
+wires, which leaves 7 AOI21 for 8 flags, so at least one flag's cells and
+the buffers go to clusters 106 to 153 um away (19, 15 and 5). This is an
+inventory by count, not a run, and it is why a fifth placement was not
+tried.
+
 A rule that sized clusters by the registers around them, or put a second
 cluster of flops and AO22s in the register port, would have served this
 change; the rule is not changed for it, since spares are placed before a

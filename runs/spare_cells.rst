@@ -99,8 +99,70 @@ buffers without the spares). The worst ECO path runs from ``idx_valid``
 into ``u_index_input.port_data`` through three of those buffers. The
 slice's later clock (+12.4 ps) is not the cause. A top with spares on
 release 1.1's slice views took 3,064 hold buffers at the global route
-stage. We have not found the cause. Only 6 of the 40 spare flops share a
-clock leaf with west port registers.
+stage. Only 6 of the 40 spare flops share a clock leaf with west port
+registers. Where the cells went, and why, is in the next section.
+
+Where the hold cells went
+-------------------------
+
+Every hold cell of each level's last database was traced to the stage
+that inserted it and to the endpoint that it pads, in the development
+builds of release 1.1 (commit c17c890) and of release 1.2 (the content of
+commit 8ade5ee). Short read-only sessions of the layout tool then reported
+each register's clock arrival at FF on the clock and final databases, on
+placement parasitics. The trace was a one-off and its scripts are not in
+the repository.
+
+============  =====  =====  ==================================================
+level         1.1    1.2    where most of the growth goes (1.1 to 1.2)
+============  =====  =====  ==================================================
+base slice    478    601    input ports to port registers 50 to 120, register
+                            file inputs 226 to 304
+final slice   616    1,135  input ports to port registers 17 to 557, in the
+                            clock stage (95 to 588 cells) and global route
+base top      3,047  5,063  ``res_data`` outputs 187 to 1,943, most at global
+                            route (1,036 to 2,198 cells in its hold round)
+final top     3,061  3,530  west port registers 2,102 to 2,625, with the hold
+                            stage's 189
+============  =====  =====  ==================================================
+
+The spare flops and the scan hops explain little. At most 15 cells a level
+pad a path into or out of a spare flop, the cells on scan hops changed by
+under 80 a level, and no hold path runs through the revision ties. No
+setting of the repair, the tree, the scan reorder or the constraints
+changed between the releases, and the layout tool is the same build.
+
+The growth follows the clock arrival of the port registers against the
+register that the port budgets count from, the one nearest the mean
+arrival (plan, "Port budgets and hold"):
+
+* In the final slice, 358 registers below one clock buffer
+  (``clkbuf_2_2_0_clk``, a 55 ps stage) are clocked more than 20 ps after
+  the mean at FF. Release 1.1 had none more than 12 ps after it. The
+  source and deal port registers that took cells sit 23 to 27 ps after the
+  mean (release 1.1: 5 to 8 ps), and the reference register is 5.5 ps
+  before it (release 1.1: 9.0 ps after). The path from ``src_in_data[100]``
+  had 43.2 ps of hold slack with no cell in release 1.1, and has 16.1 ps
+  with one hold buffer in release 1.2.
+* In the base top, the result merge registers that launch ``res_data`` are
+  clocked 7.5 ps before the mean (median; release 1.1: 1.2 ps after it),
+  and the reference is now a west port register 4.75 ps after the mean,
+  against a register at the mean in release 1.1. The outputs' hold at FF
+  without cells, on placement estimates, fell from 25.6 ps worst and 32.7 ps median to 7.5 and 22.0 ps
+  (``make hold-groups``).
+* In the final top, the source port registers moved from 3.4 to 9.8 ps
+  after the mean (median).
+
+The slice's first global placement is the same in both releases. The
+placement after the spares are inserted differs, and so do the trees built
+on it (final slice: 197 against 274 clock buffers, 43 against 77 leaf
+nets), with the same overall skew (17.6 and 18.7 ps). That the fixed
+clusters, by moving the placement, gave the late branch is likely but not
+shown, since the clock stage was not run again without them on the final
+slice. The arrivals on routed parasitics, and how much of the growth the
+reference's move accounts for against the skew, were not determined. A
+tree that clocks the port registers and the budgets' reference together
+would take most of these cells out, and was not tried for release 1.2.
 
 Checks seen to fail
 -------------------
