@@ -55,8 +55,13 @@ model:
 # then the project's own checks. A configuration with no row in signoff/pending runs
 # with the release bars, which compare its figures with runs/signoff.csv.
 # SIGNOFF_RECORD=1 writes that record in place of the release bars.
+# The top-level runs take turns: three at once ran a 47 GB machine out of
+# memory in a clean release run.
 SIGNOFF_JOBS ?= 7
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+SIGNOFF_TOP_LOCK = $(BUILD_DIR)/signoff/top.lock
+signoff_run = mkdir -p $(BUILD_DIR)/signoff && \
+	$(if $(filter vperm vperm_metal vperm_final,$(1)),flock $(SIGNOFF_TOP_LOCK)) \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
 	$(if $(SIGNOFF_RECORD),--record,$(if $(shell grep -q '^$(1):' signoff/pending 2>/dev/null && echo pending),,--release))
 
 signoff: signoff-slice signoff-top signoff-metal signoff-final

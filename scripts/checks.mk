@@ -20,7 +20,8 @@ scan-shift:
 		--netlist $(or $(SCAN_SLICE_NETLIST),build/vperm_slice/final/vperm_slice.v) \
 		--out $(CHECKS_DIR)/scan_top --sim "$(SIM)"
 
-# flat timing from the sign-off runs' netlists and parasitics, both modes
+# flat timing from the sign-off runs' netlists and parasitics, both modes,
+# one run at a time with the top-level sign-off runs, for memory
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/vperm/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/vperm_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vperm/parasitics
@@ -33,7 +34,7 @@ flat-timing:
 		TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) \
 		TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_PARASITICS))/SS.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_PARASITICS))/FF.spef \
 		SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_PARASITICS))/SS.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_PARASITICS))/FF.spef \
-		$(FLAT_TIMING) > $(CHECKS_DIR)/flat_$$mode.log 2>&1; \
+		flock $(SIGNOFF_TOP_LOCK) $(FLAT_TIMING) > $(CHECKS_DIR)/flat_$$mode.log 2>&1; \
 		status=$$?; sed -n '/^check /,/^drivers without/p' $(CHECKS_DIR)/flat_$$mode.log; grep '^FLAT' $(CHECKS_DIR)/flat_$$mode.log || tail -5 $(CHECKS_DIR)/flat_$$mode.log; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; [ $$failed -eq 0 ]
