@@ -64,8 +64,10 @@ signoff_run = mkdir -p $(BUILD_DIR)/signoff && \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
 	$(if $(SIGNOFF_RECORD),--record,$(if $(shell grep -q '^$(1):' signoff/pending 2>/dev/null && echo pending),,--release))
 
+# The own checks run to the end (-k) and still fail the target if one fails,
+# so that a listed miss does not hide the checks after it.
 signoff: signoff-slice signoff-top signoff-metal signoff-final
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 signoff-slice: slice-final slice-views
 	$(call signoff_run,vperm_slice)
