@@ -5,52 +5,72 @@ Release 1.2 puts spare cells into the base layers of both levels of both
 revisions, gives the top revision bits that metal can set, adds a hold
 stage after the top's ECO, gives the final revision the ``REPLAYs.lost``
 flag and makes the same change in metal on the base top
-(``vperm_metal``). The figures below come from one ``make signoff
-SIGNOFF_RECORD=1`` in the development build folder on the content of
-commit 8ade5ee, whose layout inputs equal those of commit 2a84a02; stages
-whose inputs had not changed were kept. A ``make signoff`` from a clean
-checkout was not run for this release.
+(``vperm_metal``).
+
+``make -j 4 signoff`` on a clean checkout of commit ``b1d2fb2``, with an
+empty build folder, built every layout of both levels of both revisions
+and of the metal change, ran the sign-off command on the five
+configurations and then the project's own checks. It took 138 minutes on
+15 cores. Every layout came out as the same DEF, byte for byte, as in the
+development build whose whole sign-off runs recorded runs/signoff.csv (on
+the content of commit 8ade5ee), so the release bars compare the release
+run with figures of the same layouts.
 
 What the run gave
 -----------------
 
 .. code-block:: text
 
-   SIGNOFF PASS vperm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS vperm_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL vperm (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF PARTIAL vperm (not signed off): 3 passed (levels, power, ir)
-   SIGNOFF OPEN vperm_metal (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
-   SIGNOFF PASS vperm_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS vperm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vperm_final: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN vperm_metal (not signed off): 29 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults
 
-The base top's whole run failed ``levels`` only: a second slice run,
-started by a make target that reran the slice's sign-off, had emptied the
-slice's report folder while the top's run was judging it. The slice was
-signed off again (SIGNOFF PASS, the same figures), and the top's
-``levels``, ``power`` and ``ir`` were run again with ``--record`` in a
-folder of their own; they pass (unit power 694.07 mW, top IR drop 1.32%).
-The other 28 checks of that whole run passed. ``vperm_metal`` is open on
-the two rows of signoff/pending: setup at SS (-0.133 ns, 3 endpoints, the
-read mux into ``read_hold[16]`` and two flag flops) and slew (17 pins at
-SS, 3 at TT, 1 at FF), all on the metal change's own wires
-(runs/metal_change.rst). Its frozen check passes with 0 changes on the
-base layers, pins, pin order, outline, ports and M5 to M7 with V4 to V6;
-its netlist figures count 3 cells added and 1 removed, which are tie cells
-whose outputs the change connected (the revision bit's high tie, two
-clusters' high ties) or left open (the bit's low tie), in the same places.
+The four configurations without a row in signoff/pending ran with the
+release bars and pass, each with its ``record`` check (20 items at a top)
+finding every figure within the bars. ``vperm_metal`` ran without them,
+since its two open items are listed: setup at SS misses by 0.133 ns on 3
+endpoints (the read mux into ``read_hold[16]`` and two flag flops), and 17
+pins exceed the slew limit at SS, 3 at TT and 1 at FF, all on the metal
+change's own wires (runs/metal_change.rst). Its other 29 checks pass,
+among them ``frozen`` (11 of 11 items: no change to the base layers, pins,
+pin order, outline, ports and M5 to M7 with V4 to V6), ``equiv`` against
+the patched RTL, synthesized, ``routing``, ``drc``, ``lvs``, and the bench,
+coverage and mutants with ``+test=lost`` and ``+test=lost_write``. Hold at
+FF over the whole top, the new paths included, is +5.0 ps.
 
-Own checks, all on the same layouts: the four-state reset check of the
-base, the final revision and the metal change's RTL; scan shift through
-every chain of the base, the metal change and the final revision, spare
-flops included; the targets of all three; the frame check of the final
-revision (spare rule included); the tie checks. All pass but the metal
-change's flat timing, which fails with its sign-off miss:
+Own checks
+----------
+
+The own checks ran next. The metal change's flat timing failed with its
+listed miss, and make then started no further check, so ``make -k -j 4
+own-checks`` ran all of them again on the same build folder. Commit
+``1545f46`` makes ``make signoff`` run them with ``-k``. All pass but the
+metal change's flat timing:
 
 .. code-block:: text
 
-   base:  FLAT PASS  setup +47.1 ps at SS, hold +0.9 ps at FF
-   final: FLAT PASS  setup +60.9 ps at SS, hold +10.5 ps at FF
+   base:  FLAT PASS  setup +47.1 ps at SS, hold +0.9 ps at FF (func and shift)
+   final: FLAT PASS  setup +60.9 ps at SS, hold +10.5 ps at FF (func and shift)
    metal: FLAT FAIL: mode func: setup slow: slack -133.934 ps (hold +0.9 ps at FF)
+   XCHECK PASS   base, final and metal RTL (four-state reset)
+   SCAN PASS     slice and top of the base, the final revision and the metal change,
+                 spare flops and the flops that the change takes included
+   targets       16 passed, 0 failed (base, final and metal)
+   tie checks    3 passed, 0 failed (base and final)
+   frame check   15 rules, 15 passed (final slice and final top, spare rule included)
+
+The first clean run
+-------------------
+
+The first ``make signoff`` from a clean checkout, of commit ``ec53ef0``,
+started the three top-level sign-off runs at once. After about 36 minutes the
+kernel killed ``vperm_final``'s run for memory (11 GB resident, on a 47 GB
+machine), while ``vperm`` went on to SIGNOFF PASS and ``vperm_metal`` to
+SIGNOFF OPEN with the figures above. Commit ``b1d2fb2`` makes the
+top-level runs and the flat timing runs take turns on one lock file, and
+the run above is the second.
 
 Against release 1.1
 -------------------
@@ -77,22 +97,34 @@ Each slice holds 306 spare cells (18 clusters) and each top 340 (20
 clusters): 1.49% and 1.36% of the placed cells in the base, 1.39% and
 1.43% in the final revision. Their own area is 37.0 um2 a slice and 41.1
 um2 in the top. The hold cells rose by more than the spares: the top's
-west inputs and result outputs and the final slice's scan hops and
-register file inputs took most of them (``make hold-groups``, ``make
-final-hold-groups``); runs/spare_cells.rst has the first measurements and
-the cause is not found.
+west inputs and result outputs and the final slice's port registers took
+most of them (``make hold-groups``, ``make final-hold-groups``). They
+follow the port registers' clock arrivals, which moved against the
+register that the port budgets count from once the fixed clusters had
+changed the placement and the clock trees (runs/spare_cells.rst, "Where
+the hold cells went"). That the spares themselves gave the late clock
+branch in the final slice is likely but not shown.
 
-Not run
--------
+Hand-off
+--------
 
-``make signoff`` from a clean checkout with an empty build folder, so the
-release bars were not applied to these figures.
-
-``make handoff`` ran after the sign-off runs on the same layouts. It built
-the views of the base, the metal change and the final revision in
-``build/handoff/``, and the LEF pin checks pass:
+``make handoff`` ran in the release run's build folder after the own
+checks. It gathered the views of the base, the metal change and the final
+revision in ``build/handoff/``, and both LEF pin checks pass:
 
 .. code-block:: text
 
    pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against final)
    pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against metal)
+
+Open
+----
+
+* ``vperm_metal`` misses setup and slew (signoff/pending), after four
+  placements of the change (runs/metal_change.rst), so release 1.2 signs
+  off four of its five configurations.
+* The final top's largest register distance to a spare cluster is 68.4 um
+  on its layout, over the 60 um that the rule holds at insertion
+  (runs/spare_cells.rst).
+* A clock tree that clocks the port registers together with the port
+  budgets' reference was not tried, so the extra hold cells stay.

@@ -47,24 +47,26 @@ makes one such change:
   does, and puts delay cells on the few endpoints that the ECO's
   two-corner session left under the margin (runs/top_hold_stage.rst).
 
-**Status.** The figures below come from one `make signoff
-SIGNOFF_RECORD=1` in the development build folder on the content of commit
-`8ade5ee`, whose layouts were built from their sources there (the stages
-whose inputs had not changed were kept); a `make signoff` from a clean
-checkout has not been run for release 1.2. `vperm_slice`,
-`vperm_slice_final` and `vperm_final` end SIGNOFF PASS; `vperm`'s whole
-run passed every check but `levels`, whose slice report a second slice run
-had emptied meanwhile, and `levels`, `power` and `ir` pass when run again
-(runs/release_1_2.rst); `vperm_metal` ends SIGNOFF OPEN: every other check
-of the change passes
-(frozen with the base layers and M5 to M7 held, equivalence with the
-patched RTL, the RTL check, crossings, routing, DRC, LVS, bench, coverage
-and mutants), but the change misses setup at SS by 0.133 ns on
-3 endpoints and the slew limit on 17 pins, both in
+**Status.** Release 1.2 is commit `b1d2fb2`. One `make -j 4 signoff` from
+a clean checkout of it, with an empty build folder, built every layout of
+both revisions and of the metal change and signed them off in 138 minutes
+([runs/release_1_2.rst](runs/release_1_2.rst)). `vperm_slice`,
+`vperm_slice_final`, `vperm` and `vperm_final` end SIGNOFF PASS with the
+release bars. `vperm_metal` ends SIGNOFF OPEN with 29 checks passed: every
+other check of the change passes (frozen with the base layers and M5 to M7
+held, equivalence with the patched RTL, the RTL check, crossings, routing,
+DRC, LVS, bench, coverage and mutants), but the change misses setup at SS
+by 0.133 ns on 3 endpoints and the slew limit on 17 pins, both in
 [signoff/pending](signoff/pending). Four placements of the change were
 tried, and the cause is the spare rule: the register port has one cluster
-within 10 um and the change needs about 55 cells there, so the rest sit
-45 to 110 um away behind x1 drivers ([runs/metal_change.rst](runs/metal_change.rst)).
+within 10 um, and the four clusters within 110 um hold exactly as many
+NAND2, NOR2 and OAI21 as the change needs and one AOI21 too few once
+routing gives up two spares. Some of the change's cells therefore sit in
+clusters 106 to 153 um away, and x1 spares cannot drive wires of 80 um and
+more within the slew limit ([runs/metal_change.rst](runs/metal_change.rst)). The own checks
+on the same layouts all pass but the metal change's flat timing, which
+fails with the same miss, and `make handoff` builds the views of all
+three with the LEF pin checks passing.
 
 Release 1.1 was commit `c17c890` (runs/release_1_1.rst) and stays
 buildable from that commit with `make signoff`; release 1.0 was `29037da`.
@@ -99,9 +101,11 @@ The spares cost more than their own cells. Their own area is 37.0 um2 in a slice
 and their leakage about 17 nW a slice and 19 nW in the top at TT by the kit's tables (the mean over input states), 0.15 uW in the unit, against 2.1 mW of slice leakage that the register files dominate. But the hold cells of the unit rose by 44%
 (base) and 58% (final), most of them on the top's west inputs and result
 outputs and in the final slice's scan hops and register file inputs, and
-the top's setup margin fell from +0.089 to +0.055 ns; the cause is not
-found beyond the placement that the fixed clusters change
-(runs/spare_cells.rst). The margins are those of release 1.1 (8 ps hold
+the top's setup margin fell from +0.089 to +0.055 ns. The hold cells
+follow the port registers' clock arrivals, which moved against the
+register that the port budgets count from once the fixed clusters had
+changed the placement and the clock trees (runs/spare_cells.rst, "Where
+the hold cells went"). The margins are those of release 1.1 (8 ps hold
 uncertainty, the repair's 10 ps hold margin, 5% OCV).
 
 The metal change (`vperm_metal`, from the base top's last database)
@@ -126,7 +130,7 @@ from a clean checkout.
 Every figure below comes from the run of release 1.2 described above:
 sign-off's figures from its whole runs (recorded in
 [runs/signoff.csv](runs/signoff.csv)), the rest from the own checks run
-afterwards on the same layouts (`make own-checks`). "Metal" is the base
+afterwards on the same layouts (`make -k own-checks`). "Metal" is the base
 changed in metal (`vperm_metal`); its slices are the base's.
 
 | Target (specification) | Base | Metal | Final | Source |
@@ -173,8 +177,9 @@ Closed:
   revisions), constraints by mode, synthesis and equivalence, and the
   four-state reset check of both revisions.
 * Both levels of both revisions through GDS, the tops with their ECO and
-  hold stage, and whole sign-off runs that pass (releases 1.0 and 1.1 with
-  the release bars, release 1.2 recorded).
+  hold stage, and whole sign-off runs that pass with the release bars
+  (releases 1.0, 1.1 and 1.2, each from a clean checkout; in release 1.2
+  four of the five configurations, `vperm_metal` being open).
 * The hold padding taken out at its causes (release 1.1,
   runs/hold_recovery.rst): the unit's hold cells fell from 27,077 to
   6,871 (base) and from 23,247 to 7,989 (final).
@@ -210,14 +215,13 @@ Open:
   (runs/metal_change.rst); `make metal-flat-timing` fails with the same
   miss (-133.9 ps). The cause is the spare rule's density in the register
   port, which the rule, set before the change, is not moved for.
-* Release 1.2 has not been run by `make signoff` from a clean checkout
-  with an empty build folder; its figures come from the development build
-  folder (above).
 * The spares cost hold cells beyond their own: 9,871 in the base unit and
   12,610 in the final unit, against 6,871 and 7,989 in release 1.1, and
-  the top's setup margin fell to +0.055 ns (base); the cause is not found
-  beyond the placement that the fixed clusters change. Flat hold at FF is
-  +0.9 ps in the base (release 1.1: +10.5 ps).
+  the top's setup margin fell to +0.055 ns (base). They follow the port
+  registers' clock arrivals against the port budgets' reference, which
+  moved with the placement and trees that the fixed clusters changed; a
+  tree that clocks the port registers with that reference was not tried.
+  Flat hold at FF is +0.9 ps in the base (release 1.1: +10.5 ps).
 * The final revision's top measured 68.4 um from a register to its
   nearest cluster on its layout, over the 60 um bound that holds where
   the clusters are placed (runs/spare_cells.rst).
@@ -256,7 +260,9 @@ sign-off of both levels.
 `make signoff` builds both levels of both revisions to GDS and the metal
 change on the base top's last database, runs the whole sign-off of all
 five configurations (with the release bars where nothing is pending) and
-then the own checks (`make own-checks`). `make signoff SIGNOFF_RECORD=1`
+then the own checks (`make own-checks`, run to the end with `-k`). The
+top-level sign-off runs and the flat timing runs take turns on a lock
+file, for memory. `make signoff SIGNOFF_RECORD=1`
 writes runs/signoff.csv instead of applying the release bars, which compare
 with it. Other targets: `make slice-final slice-views` and `make top-final
 top-eco` build the base's levels, `make final-slice` and `make final-top`
