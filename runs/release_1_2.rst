@@ -117,6 +117,47 @@ revision in ``build/handoff/``, and both LEF pin checks pass:
    pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against final)
    pass  vperm: size 439.074 x 209.52, 1645 pins with the same direction and shapes   (base against metal)
 
+Rebuilt on a new machine
+------------------------
+
+The machine that ran the release was replaced by one of the same kind
+(15 cores, 47 GB), with the sign-off command at version 1.6d. On it,
+``make -j 4 signoff`` in a checkout of commit ``e823e21`` (whose layout
+flow, constraints and sign-off configurations are those of ``b1d2fb2``),
+with an empty build folder, rebuilt every layout and ran the five
+sign-off configurations and the own checks. It took 238 minutes, against
+138 on the earlier machine; a CI run of the same commit shared the machine
+for its first 30 minutes, and the rest of the difference was not looked
+into.
+The verdicts and every figure are those of the release run above:
+
+.. code-block:: text
+
+   SIGNOFF PASS vperm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vperm_final: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF OPEN vperm_metal (not signed off): 29 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults
+
+   setup / hold (ns)   vperm_slice .071318/.014392   vperm_slice_final .060881/.014033
+                       vperm .054899/.005010         vperm_final .071561/.010502
+                       vperm_metal -.133131/.005010
+
+   base:  FLAT PASS  setup +47.123 ps at SS, hold +0.929 ps at FF
+   final: FLAT PASS  setup +60.855 ps at SS, hold +10.531 ps at FF
+   metal: FLAT FAIL  setup -133.934 ps at SS (the listed miss), hold +0.930 ps at FF
+   XCHECK PASS (base, final, metal); SCAN PASS (every chain of all three);
+   targets 16 passed (each of base, final, metal); tie checks 3 passed;
+   frame check 15 of 15
+
+The four configurations that pass ran with the release bars, and their
+``record`` checks found every figure within them. ``make`` ended with
+status 2 on the metal change's flat timing, its listed miss, after ``-k``
+had run every other own check. ``make handoff`` then built the views of
+the base, the metal change and the final revision in the same build
+folder, and both LEF pin checks passed (1645 pins, the same direction and
+shapes, base against final and base against metal).
+
 Open
 ----
 

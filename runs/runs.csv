@@ -72,3 +72,8 @@ release_1_2,top_signoff,0.055,0.000,0.005,,0,3067
 release_1_2,metal_signoff,-0.133,-0.254,0.005,,0,3067
 release_1_2,final_slice_signoff,0.061,0.000,0.014,,0,3131
 release_1_2,final_top_signoff,0.072,0.000,0.011,,0,2980
+release_1_2_rebuild,slice_signoff,0.071,0.000,0.014,,0,2905
+release_1_2_rebuild,top_signoff,0.055,0.000,0.005,,0,3067
+release_1_2_rebuild,metal_signoff,-0.133,-0.254,0.005,,0,3067
+release_1_2_rebuild,final_slice_signoff,0.061,0.000,0.014,,0,3131
+release_1_2_rebuild,final_top_signoff,0.072,0.000,0.011,,0,2980

@@ -66,7 +66,9 @@ clusters 106 to 153 um away, and x1 spares cannot drive wires of 80 um and
 more within the slew limit ([runs/metal_change.rst](runs/metal_change.rst)). The own checks
 on the same layouts all pass but the metal change's flat timing, which
 fails with the same miss, and `make handoff` builds the views of all
-three with the LEF pin checks passing.
+three with the LEF pin checks passing. The same run on a replaced machine, with the
+sign-off command at version 1.6d, gave the same verdicts and every figure
+again (runs/release_1_2.rst, "Rebuilt on a new machine").
 
 Release 1.1 was commit `c17c890` (runs/release_1_1.rst) and stays
 buildable from that commit with `make signoff`; release 1.0 was `29037da`.
