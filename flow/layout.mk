@@ -34,7 +34,11 @@ slice-route: $(SLICE_ROUTE)
 slice-final: $(SLICE_FINAL) $(SLICE_BUILD)/final/final.gds
 slice-gds: $(SLICE_BUILD)/final/final.gds
 
-$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,$(SLICE_SETUP)) $(call content,$(SLICE_FLOORPLAN_SCRIPT)) \
+# The floorplan reads the netlist by content: a synthesis rerun that writes
+# the same netlist, after an edit to RTL outside the slice, reruns no layout.
+$(call content,$(SLICE_NETLIST)): $(SLICE_NETLIST)
+
+$(SLICE_FLOORPLAN): $(call content,$(SLICE_NETLIST)) $(call content,$(SLICE_SETUP)) $(call content,$(SLICE_FLOORPLAN_SCRIPT)) \
 		$(call content,flow/vperm_slice/power.tcl) $(call content,flow/scan/swap.tcl) $(call content,flow/scan/nets.tcl) \
 		$(if $(SLICE_BASE_FLOORPLAN),$(SLICE_BASE_FLOORPLAN) $(call content,flow/lib/frame.tcl))
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
