@@ -117,9 +117,11 @@ if {$mode eq "layout"} {
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 
-# rst_n clears only the two flops of its synchronizer, asynchronously, and the
-# release is retimed there. We bound the wire to about one clk period rather
-# than cut it, so that layout keeps it short.
+# rst_n clears only the two flops of its synchronizer and the two of the
+# register port front end's synchronizer on cfg_clk, asynchronously, and the
+# release is retimed in each. We bound the wire to about one clk period rather
+# than cut it, so that layout keeps it short; the front end's next flop reads
+# the cleared output one cfg_clk period later.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -483,6 +483,7 @@ module vperm
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_sync_n),
     .clk_rst_n(rst_sync_n),
+    .rst_n(rst_n),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
     .cfg_write(cfg_write),

@@ -3,13 +3,17 @@
 // toggle, whose answer toggle comes back through a synchronizer. While the
 // clk domain is in reset we complete a transfer in flight here (a write is
 // lost, a read returns zero), hold new ones, and clear the request toggle so
-// that both toggles restart from zero together.
+// that both toggles restart from zero together. No request is issued while
+// the front end is in its own reset, nor one first sampled later than the
+// first cfg_clk edge after rst_n falls.
 module vperm_cfg_front (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
 
   // clk domain's synchronized reset, crosses here
   input  logic        clk_rst_n,
+  // the unit's rst_n port, whose fall is seen here at once
+  input  logic        rst_n,
 
   // register port
   input  logic        cfg_req,
@@ -31,6 +35,8 @@ module vperm_cfg_front (
 );
 
   logic clk_active;
+  logic rst_n_seen;
+  logic clk_open;
   logic answer_seen;
   logic waiting;
   logic issue;
@@ -54,10 +60,32 @@ module vperm_cfg_front (
     .q(answer_seen)
   );
 
+  // rst_n on cfg_clk: low from the moment rst_n falls, released on the
+  // second cfg_clk edge after it rises.
+  vperm_reset_sync u_rst_n_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .rst_n_sync(rst_n_seen)
+  );
+
+  // The same one edge later. A request that the front end first samples on
+  // the first cfg_clk edge after rst_n falls may have been raised before the
+  // fall: it is still issued and completes as one in flight. From the
+  // second edge on clk_open is low and a new request waits until both
+  // clk_open and clk_active are high again.
+  always_ff @(posedge cfg_clk) begin
+    clk_open <= rst_n_seen;
+  end
+
   // handshake
   // A new request waits until the answer to any request in flight is back,
-  // which also covers a request left in flight by a cfg_clk reset.
-  assign issue = cfg_req && !waiting && !cfg_ack && clk_active && (request_toggle == answer_seen);
+  // which also covers a request left in flight by a cfg_clk reset. Nothing
+  // is issued in the front end's own reset. An answer is taken only while
+  // clk_active is high: the clk side's reset clears its answer toggle, and
+  // that change reaches answer_seen no earlier than clk_active falls, so it
+  // is never taken for an answer.
+  assign issue = cfg_req && cfg_rst_n && !waiting && !cfg_ack && clk_open && clk_active &&
+                 (request_toggle == answer_seen);
   assign complete_reset = waiting && !clk_active;
   assign complete_answer = waiting && clk_active && (answer_seen == request_toggle);
 

@@ -107,7 +107,7 @@ load_ff = 4
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously at its port and released through its own two-flop reset synchronizer"
+reason = "each reset is asserted asynchronously at its port and released through its own two-flop reset synchronizer; rst_n also clears a second one on cfg_clk, through which the register port front end sees its assertion at once"
 
 [[crossing]]
 scheme = "synchroniser"

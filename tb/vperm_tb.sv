@@ -1275,6 +1275,26 @@ module vperm_tb;
     cfg_write_register(ADDRESS_MODE, 32'h2);
     check_register(ADDRESS_MODE, 32'h2, "MODE written after rst_n");
     check_model_registers("after the second rst_n");
+
+    // a request raised after rst_n falls is new, from the first cfg_clk
+    // cycle on: it waits for the end of the reset and is then served
+    for (int k = 0; k < 2; k++) begin
+      @(posedge cfg_clk);
+      #2.0;
+      fork
+        clk_reset_pulse(40.0);
+        cfg_transfer(1'(k == 0), (k == 0) ? ADDRESS_MODE : ADDRESS_ID, 32'h1, value, 40);
+      join
+      wait_idle();
+      if (k == 0) begin
+        mode_model = 32'h1;
+        check_register(ADDRESS_MODE, 32'h1, "MODE written in the first cfg_clk cycle after rst_n fell");
+      end else if (value[31:16] !== 16'h5650) begin
+        $display("ERROR: cycle %0d ID read raised in the first cfg_clk cycle after rst_n fell returned %h", cycle,
+                 value);
+        report_error();
+      end
+    end
   endtask
 
   task automatic test_reset_cfg();
@@ -1340,6 +1360,21 @@ module vperm_tb;
       $display("ERROR: cycle %0d cfg_ack stays high after cfg_rst_n", cycle);
       report_error();
     end
+
+    // a write raised and lowered inside the reset is not served
+    @(posedge cfg_clk);
+    #2.0;
+    cfg_reset_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    cfg_raise(1'b1, ADDRESS_MODE, 32'h1);
+    repeat (3) @(posedge cfg_clk);
+    cfg_req <= 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    cfg_reset_window = 1'b0;
+    check_register(ADDRESS_MODE, mode_model, "MODE after a write raised and lowered inside cfg_rst_n");
 
     // gathers and the clk registers went on
     wait_idle();
