@@ -115,7 +115,7 @@ final-flat-arrival:
 
 final-targets:
 	python3 scripts/check_targets.py --utilization 0.55 \
-		--slice-build $(FINAL_SLICE_BUILD) --top-build $(FINAL_TOP_BUILD) \
+		--slice-build $(FINAL_SLICE_BUILD) --top-build $(FINAL_TOP_BUILD) --top-stage $(TOP_LAST_STAGE) \
 		--slice-synth $(FINAL_SLICE_BUILD)/synth/synth.v --slice-lef $(FINAL_SLICE_BUILD)/views/vperm_slice.lef \
 		--slice-report $(FINAL_SIGNOFF_OUT)/vperm_slice_final/report.json \
 		--top-report $(FINAL_SIGNOFF_OUT)/vperm_final/report.json

@@ -55,5 +55,5 @@ metal-flat-timing:
 		FLAT_TOP_NETLIST=$(METAL_SIGNOFF_OUT)/layout/final.v FLAT_TOP_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics
 
 metal-targets:
-	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(METAL_TOP_BUILD) \
+	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(METAL_TOP_BUILD) --top-stage final \
 		--slice-report $(BUILD_DIR)/signoff/vperm_slice/report.json --top-report $(METAL_SIGNOFF_OUT)/report.json

@@ -65,12 +65,9 @@ def need(path):
     return path
 
 
-def latest(build, design, stages=("final", "route", "place")):
-    for stage in stages:
-        path = Path(build) / stage / f"{design}.v"
-        if path.is_file():
-            return stage, path
-    raise MissingInput(f"{build}/{{{','.join(stages)}}}/{design}.v")
+def last_stage(build, stage, design, suffix):
+    """A level's file of its last stage, the database that sign-off and hand-off read."""
+    return stage, need(Path(build) / stage / f"{design}.{suffix}")
 
 
 def read_sizes():
@@ -135,8 +132,8 @@ def slice_targets(args, targets, sizes):
                       f"(target {args.utilization} +- {UTILIZATION_TOLERANCE})")
 
     def placed():
-        stage, _ = latest(args.slice_build, SLICE)
-        die, components = read_outline(Path(args.slice_build) / stage / f"{SLICE}.def")
+        stage, path = last_stage(args.slice_build, args.slice_stage, SLICE, "def")
+        die, components = read_outline(path)
         area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _ in components
                    if master in sizes and master != MACRO and not PHYSICAL_ONLY.match(master))
         utilization = area / free_area(die, components)
@@ -144,8 +141,8 @@ def slice_targets(args, targets, sizes):
                       f"{area:.0f} um2 at {stage}, {utilization:.3f} (repair only adds to the base)")
 
     def square():
-        stage, _ = latest(args.slice_build, SLICE)
-        die, _ = read_outline(Path(args.slice_build) / stage / f"{SLICE}.def")
+        _, path = last_stage(args.slice_build, args.slice_stage, SLICE, "def")
+        die, _ = read_outline(path)
         width, height = die[2] - die[0], die[3] - die[1]
         aspect = max(width, height) / min(width, height)
         targets.judge("slice.near_square", aspect <= NEAR_SQUARE_MAX,
@@ -160,8 +157,8 @@ def slice_targets(args, targets, sizes):
 
 def top_targets(args, targets):
     def outline():
-        stage, _ = latest(args.top_build, "vperm")
-        die, components = read_outline(Path(args.top_build) / stage / "vperm.def")
+        stage, path = last_stage(args.top_build, args.top_stage, "vperm", "def")
+        die, components = read_outline(path)
         width, height = die[2] - die[0], die[3] - die[1]
         aspect = width / height
         targets.judge("top.aspect", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
@@ -191,9 +188,9 @@ def slice_size(lef_path):
 # threshold voltage mix
 
 def vt_targets(args, targets):
-    for level, build in ((SLICE, args.slice_build), ("vperm", args.top_build)):
-        def measure(level=level, build=build):
-            stage, path = latest(build, level, ("final",) if not args.any_stage else ("final", "route", "place"))
+    for level, build, last in ((SLICE, args.slice_build, args.slice_stage), ("vperm", args.top_build, args.top_stage)):
+        def measure(level=level, build=build, last=last):
+            stage, path = last_stage(build, last, level, "v")
             cells = [cell for cell in netlist_cells(path) if "_ASAP7_75t_" in cell and not PHYSICAL_ONLY.match(cell)]
             slvt = sum(1 for cell in cells if cell.endswith("_SL"))
             share = slvt / len(cells)
@@ -244,7 +241,7 @@ def report_targets(args, targets):
 
 def pick_targets(args, targets):
     def measure():
-        stage, path = latest(args.slice_build, SLICE)
+        stage, path = last_stage(args.slice_build, args.slice_stage, SLICE, "v")
         modules = read_netlists([str(path)])
         module = modules[SLICE]
         connectivity = Connectivity(module, modules, kit_directions())
@@ -305,8 +302,10 @@ def main():
     parser.add_argument("--top-report", default="build/signoff/vperm/report.json")
     parser.add_argument("--utilization", type=float, default=BASE_UTILIZATION,
                         help="the slice's synthesized utilization target: 0.51 for the base, 0.55 for the final revision")
-    parser.add_argument("--any-stage", action="store_true",
-                        help="take the Vt mix from the latest stage when there is no final netlist")
+    parser.add_argument("--slice-stage", default="final",
+                        help="the slice's last layout stage, whose netlist and DEF are judged")
+    parser.add_argument("--top-stage", default="hold",
+                        help="the top's last layout stage: hold for both revisions, final for the metal change")
     args = parser.parse_args()
 
     targets = Targets()

@@ -59,7 +59,7 @@ tie-check:
 
 # targets that the sign-off command does not measure
 targets:
-	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(BUILD_DIR)/vperm \
+	python3 scripts/check_targets.py --slice-build $(BUILD_DIR)/vperm_slice --top-build $(BUILD_DIR)/vperm --top-stage $(TOP_LAST_STAGE) \
 		--slice-report $(SIGNOFF_OUT)/vperm_slice/report.json --top-report $(SIGNOFF_OUT)/vperm/report.json
 
 # Cells put in for hold by path group, the west port registers' clock
