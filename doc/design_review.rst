@@ -8,7 +8,8 @@ was written, and R12 to R14 while the plan's figures were derived. R15 to
 R18 come from a second review of the plan, after the first full layout, and
 R19 to R23 from a review of the hold padding of release 1.0, before release
 1.1, and R24 to R28 from a review of the spare cells and the metal change
-of release 1.2. The
+of release 1.2. R29 comes from two bench cases added after release 1.2,
+which failed on its RTL. The
 figures in the failing cases are the review's estimates, since no flow or
 simulation had run. Figures in the fixes are measured, and each names the
 run record or document that gives it.
@@ -361,3 +362,22 @@ run record or document that gives it.
      - Revision bits in the top only; a metal change to a slice also sets
        a bit of the top's revision.
      - Interface of vperm, "Revisions"
+   * - R29
+     - A register request raised while either domain is in reset. The
+       front end's request toggle and hold registers are not reset, so a
+       write raised and lowered inside ``cfg_rst_n`` is done, and one held
+       through it is done again after every answer. The front end sees
+       ``rst_n`` only two ``cfg_clk`` edges late, so a write raised in the
+       first ``cfg_clk`` cycle after ``rst_n`` falls is acknowledged and
+       lost, and a read returns zero.
+     - high
+     - The front end issues nothing in its own reset. ``rst_n`` also
+       clears a reset synchronizer on ``cfg_clk`` in the front end, read one
+       edge later (``clk_open``): a request first sampled on the first
+       ``cfg_clk`` edge after the fall may complete as one in flight, a
+       later one waits for the end of the reset (Interface of vperm, "Where
+       requests meet").
+     - ``+test=reset_cfg``: a ``MODE`` write raised and lowered inside
+       ``cfg_rst_n``; ``+test=reset_clk``: a ``MODE`` write and an ``ID``
+       read raised in the first ``cfg_clk`` cycle after ``rst_n`` falls;
+       both fail on release 1.2's RTL

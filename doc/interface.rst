@@ -29,7 +29,8 @@ Clocks and resets
      - Reset of the ``clk`` domain, active low, asynchronous assertion.
    * - ``cfg_clk``
      - in
-     - Register port clock, 100 MHz, asynchronous to ``clk``.
+     - Register port clock, 100 MHz, asynchronous to ``clk``. It may stop
+       between transfers, and gathers do not need it.
    * - ``cfg_rst_n``
      - in
      - Reset of the ``cfg_clk`` domain, active low, asynchronous assertion.
@@ -88,8 +89,9 @@ alternately and read in the order in which they were loaded. ``src_ready``
 is high while the half that the next group goes into is empty or still
 loading. When both halves hold groups that have not yet been released,
 ``src_ready`` stays low until the older group is released (see "Group
-release"). ``src_ready`` may also be low in other cycles; the source must
-hold the beat until it is taken. When the unit is not stalled by a full
+release"). Apart from a reset of the ``clk`` domain and the cycles after it
+given under "Where requests meet", ``src_ready`` is low in no other cycle.
+The source must hold the beat until it is taken. When the unit is not stalled by a full
 half, ``src_ready`` stays high through a whole group, so that a 64-beat
 group loads in 64 cycles.
 
@@ -126,7 +128,7 @@ Index bus
        ``idx_data[SEW*e+SEW-1 : SEW*e]``.
 
 A gather is the run of index beats up to and including a beat with
-``idx_last`` high. It reads the oldest group that has not been released.
+``idx_last`` high. It reads the oldest group that no earlier gather has read.
 Every beat of a gather gives one result beat. ``SEW`` is taken from each
 beat on its own, so the beats of one gather may have different widths.
 
@@ -136,8 +138,10 @@ earliest index beat of a gather is accepted on the second rising edge after
 the one that accepts its group's last source beat. When that beat is
 offered in time and the slices' queues have room, it is accepted exactly on
 that edge. ``idx_ready`` also falls
-while the slices' index queues are full (after bank conflicts), and in other
-cycles the index source must hold its beat until it is taken.
+while the slices' index queues are full (after bank conflicts): once the
+group is loaded, ``idx_ready`` is high in every cycle in which fewer than
+``IQ_DEPTH`` accepted index beats are still without their result beat. The
+index source must hold its beat until it is taken.
 
 Result bus
 ----------
@@ -162,8 +166,8 @@ Result bus
 Result beats leave in the order in which their index beats were accepted,
 one for each index beat. ``res_last`` and ``res_data`` change only with a
 new result: while ``res_valid`` is low they hold the last result beat.
-``res_last`` is low after a reset, and ``res_data`` is not defined before
-the first result.
+``res_last`` is low after a reset, and ``res_data`` is not defined from a
+reset of the ``clk`` domain until the first result after it.
 
 For an index beat of width ``SEW`` with index
 ``i`` at element position ``e``, bytes ``e*SEW/8`` to ``e*SEW/8+SEW/8-1``
@@ -188,7 +192,10 @@ included.
 
 Inside a slice, lanes that need different words of one memory bank conflict
 and are served over several cycles (replay, see below). A conflict delays
-that beat and every later one, and never changes a result. A beat that
+that beat and every later one, and never changes a result. A beat whose
+busiest slice needs ``p`` cycles is presented after edge ``E+7+p`` at the
+latest (``E+8+p`` for a generated beat), or ``p`` cycles after the previous
+result beat if that is later. A beat that
 needs one cycle in every slice is presented after edge ``E+8`` or in the
 cycle after the previous result beat, whichever is later.
 
@@ -361,12 +368,14 @@ A transfer is a four-phase handshake on ``cfg_clk``:
 #. The unit performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` holds the value from the same
    edge.
-#. The master lowers ``cfg_req``. The unit then lowers ``cfg_ack``, and the
-   master may raise ``cfg_req`` again in the cycle after it sees
-   ``cfg_ack`` low.
+#. The master lowers ``cfg_req``. The unit lowers ``cfg_ack`` on the first
+   ``cfg_clk`` edge on which ``cfg_req`` is low, and the master may raise
+   ``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
 
 With both clocks running and neither domain in reset, ``cfg_ack`` rises
-within 12 ``cfg_clk`` cycles of ``cfg_req``. A read or write of an address
+within 12 ``cfg_clk`` cycles of ``cfg_req``. When a reset of either domain
+meets a request, the 12 cycles count from the end of that reset, with 12
+more when a ``cfg_rst_n`` reset found a request in flight. A read or write of an address
 that is not in the map completes normally, the write is ignored, and the
 read returns zero.
 
@@ -426,11 +435,15 @@ flag, as it does over the count (see "Where requests meet"). While
 
 ``MODE.gate_open`` holds every clock gate of the unit open. It changes no
 result and is meant for debug and power measurement. ``MODE.count_enable``
-lets the replay counters count.
+lets the replay counters count. A write to ``MODE`` takes effect in every
+slice before its ``cfg_ack`` rises.
 
 ``STATUS.no_last`` is set when a group is closed at 64 beats without
 ``src_last``. ``STATUS.gen_refused`` is set when an index beat with
-``idx_gen`` is refused (base revision only). Both are sticky until written with a one.
+``idx_gen`` is refused (base revision only). ``no_last`` is set on the edge
+after the one that accepts the 64th beat, and ``gen_refused`` two edges
+after the one that accepts the refused beat. Both are sticky until written
+with a one.
 
 ``GROUP`` shows the two halves. A state is 0 for empty, 1 for loading, 2 for
 loaded and 3 for draining (the gather's last index beat has been accepted
@@ -520,17 +533,25 @@ Where requests meet
        queues and buffers empty, ``MODE``, ``STATUS`` and the counters
        cleared, ``lost`` flags included. Beats in flight are dropped and
        give no result.
-       ``src_ready``, ``idx_ready`` and ``res_valid`` fall on the first
-       rising edge of ``clk`` after ``rst_n`` falls and stay low while the
-       domain is in reset. A register transfer in flight completes once,
-       and a write does not outlive the reset. If the ``clk`` side had
-       already answered it, a read returns the register's value from before
-       the reset. Otherwise the ``cfg_clk`` front end completes it on its
-       own, and a read returns zero. New transfers wait, with ``cfg_ack``
-       low, until the ``clk`` domain has left reset.
+       ``src_ready``, ``idx_ready`` and ``res_valid`` fall on the first or
+       second rising edge of ``clk`` after ``rst_n`` falls and stay low while
+       the domain is in reset. A register transfer in flight completes once,
+       and a write does not outlive the reset. A read that the ``clk`` side
+       answered more than 11 ns (a ``cfg_clk`` period and the crossing's 1 ns
+       bound) before ``rst_n`` fell returns the register's value from before
+       the reset. One that it had not answered by the first rising edge of
+       ``clk`` after ``rst_n`` fell is completed by the ``cfg_clk`` front end
+       on its own and returns zero; in between, either. A request that the
+       front end first samples on the first ``cfg_clk`` edge after ``rst_n``
+       falls, or on the second when ``rst_n`` fell less than 1 ns before the
+       first, may complete as one in flight. A later one is new: it waits,
+       with ``cfg_ack`` low, until the ``clk`` domain has left reset, and is
+       then served.
    * - ``cfg_rst_n`` low in mid-traffic
      - ``cfg_ack`` falls and ``cfg_rdata`` is zero while the front end is
-       in reset. Gathers, ``MODE``, ``STATUS`` and the counters are not
+       in reset. A request raised in the reset is not served before it
+       ends, and the master may lower ``cfg_req`` or change the transfer
+       meanwhile. Gathers, ``MODE``, ``STATUS`` and the counters are not
        affected. A write whose request was up when the reset came may or
        may not take effect, so it must be repeated. A request that is high
        when the reset ends is served as a new request, after the answer to

@@ -408,7 +408,11 @@ the view's arcs, which the copy leaves as they are.
 The register port crosses between the clocks as toggles through two-flop
 synchronizers (``vperm_sync``). The address and data that a toggle qualifies
 are held stable until it is seen, so those paths are bounded to one ``clk``
-period rather than cut.
+period rather than cut. The front end issues no request in its own reset.
+``rst_n`` also clears a reset synchronizer on ``cfg_clk`` in the front end,
+whose output one edge later (``clk_open``) holds new requests from the
+second ``cfg_clk`` edge after ``rst_n`` falls; the path from ``rst_n`` is
+bounded to 1 ns like the others from that port.
 
 Each reset is asserted asynchronously at its port and released through
 ``vperm_reset_sync``, and the logic uses the synchronized reset
