@@ -4,19 +4,19 @@ vperm,bench_equal_length_bits_per_cycle,485
 vperm,bench_latency_cycles,8
 vperm,bench_load_cycles,64
 vperm,bench_result_bits_per_cycle,512
-vperm,cell_area_um2,3066.84
+vperm,cell_area_um2,3023.28
 vperm,core_area_um2,91994.8
 vperm,die_area_um2,91994.8
-vperm,excepted_endpoints,812
+vperm,excepted_endpoints,828
 vperm,exceptions,10
-vperm,hold_slack_ns,0.00501
+vperm,hold_slack_ns,0.011731
 vperm,max_delays_ns,1
 vperm,period_ns,1.111
-vperm,power_mw,694.069
-vperm,setup_slack_ns,0.054899
-vperm,synth_cells,12589
-vperm,timed_endpoints,25116
-vperm,wire_length_um,459716
+vperm,power_mw,694.091
+vperm,setup_slack_ns,0.011802
+vperm,synth_cells,12596
+vperm,timed_endpoints,25126
+vperm,wire_length_um,460012
 vperm_final,bench_boundary_latency_cycles,8
 vperm_final,bench_equal_length_bits_per_cycle,485
 vperm_final,bench_generated_gather_bits_per_cycle,512
@@ -25,37 +25,37 @@ vperm_final,bench_generated_result_bits_per_cycle,512
 vperm_final,bench_latency_cycles,8
 vperm_final,bench_load_cycles,64
 vperm_final,bench_result_bits_per_cycle,512
-vperm_final,cell_area_um2,2979.51
+vperm_final,cell_area_um2,2933.58
 vperm_final,core_area_um2,91994.8
 vperm_final,die_area_um2,91994.8
-vperm_final,excepted_endpoints,844
+vperm_final,excepted_endpoints,860
 vperm_final,exceptions,10
-vperm_final,hold_slack_ns,0.010502
+vperm_final,hold_slack_ns,0.008286
 vperm_final,max_delays_ns,1
 vperm_final,period_ns,1.111
-vperm_final,power_mw,696.865
-vperm_final,setup_slack_ns,0.071561
-vperm_final,synth_cells,12608
-vperm_final,timed_endpoints,25172
-vperm_final,wire_length_um,464509
+vperm_final,power_mw,696.94
+vperm_final,setup_slack_ns,0.017987
+vperm_final,synth_cells,12612
+vperm_final,timed_endpoints,25182
+vperm_final,wire_length_um,466288
 vperm_metal,bench_boundary_latency_cycles,8
 vperm_metal,bench_equal_length_bits_per_cycle,485
 vperm_metal,bench_latency_cycles,8
 vperm_metal,bench_load_cycles,64
 vperm_metal,bench_result_bits_per_cycle,512
-vperm_metal,cell_area_um2,3066.84
+vperm_metal,cell_area_um2,3023.28
 vperm_metal,core_area_um2,91994.8
 vperm_metal,die_area_um2,91994.8
-vperm_metal,excepted_endpoints,844
+vperm_metal,excepted_endpoints,860
 vperm_metal,exceptions,10
-vperm_metal,hold_slack_ns,0.00501
+vperm_metal,hold_slack_ns,0.011752
 vperm_metal,max_delays_ns,1
 vperm_metal,period_ns,1.111
-vperm_metal,power_mw,694.072
-vperm_metal,setup_slack_ns,-0.133131
-vperm_metal,synth_cells,12595
-vperm_metal,timed_endpoints,25132
-vperm_metal,wire_length_um,466120
+vperm_metal,power_mw,694.096
+vperm_metal,setup_slack_ns,-0.623371
+vperm_metal,synth_cells,12603
+vperm_metal,timed_endpoints,25142
+vperm_metal,wire_length_um,467330
 vperm_slice,bench_boundary_latency_cycles,8
 vperm_slice,bench_equal_length_bits_per_cycle,485
 vperm_slice,bench_latency_cycles,8
