@@ -178,5 +178,5 @@ base's, and the revision field tells the parts apart. Both levels carry
 spare cells for such changes (plan, "Spare cells"), and the top's revision
 bits are set by wiring, each bit between a tie cell of each value. The
 metal change of revision 0x02 is not yet signed off: it misses setup and
-the slew limit on the new paths (runs/metal_change.rst), so its views are
-for planning only.
+the slew limit on the new paths (runs/metal_change.rst; on the current
+base, runs/register_port_reset.rst), so its views are for planning only.

@@ -126,15 +126,20 @@ Runs
        be lost. Ready and valid outputs stay low in reset, and traffic
        offered from the releasing edge is taken within four cycles. A read
        raised in the first ``cfg_clk`` cycle after the reset returns the
-       cleared ``MODE``.
-     - R5, reset of ``clk`` alone, first cycle after ``rst_n``
+       cleared ``MODE``. Then two more resets, each with a request raised
+       in the first ``cfg_clk`` cycle after ``rst_n`` falls, a ``MODE``
+       write and an ``ID`` read: each waits for the end of the reset and is
+       served.
+     - R5, R29, reset of ``clk`` alone, first cycle after ``rst_n``
    * - ``+test=reset_cfg +seed=9``
      - ``cfg_rst_n`` alone in mid-traffic, twice: once with the master reset
        along with the port, then a read raised in the first cycle after the
        reset, and once with a read held high through the reset, which must
        be served as a new request. ``cfg_ack`` and ``cfg_rdata`` stay low in
        reset, and gathers, ``MODE``, ``STATUS`` and the counters carry on.
-     - R5, reset of ``cfg_clk`` alone, first cycle after ``cfg_rst_n``
+       Then a ``MODE`` write raised and lowered inside a ``cfg_rst_n``
+       reset, which must not be served.
+     - R5, R29, reset of ``cfg_clk`` alone, first cycle after ``cfg_rst_n``
    * - ``+test=random +seed=10``
      - Thirty gathers over groups of random size, some 64-beat groups without
        ``src_last`` and some refused beats, with random gaps and

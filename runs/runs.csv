@@ -77,3 +77,8 @@ release_1_2_rebuild,top_signoff,0.055,0.000,0.005,,0,3067
 release_1_2_rebuild,metal_signoff,-0.133,-0.254,0.005,,0,3067
 release_1_2_rebuild,final_slice_signoff,0.061,0.000,0.014,,0,3131
 release_1_2_rebuild,final_top_signoff,0.072,0.000,0.011,,0,2980
+register_port_reset,slice_signoff,0.071,0.000,0.014,,0,2905
+register_port_reset,top_signoff,0.012,0.000,0.012,,0,3023
+register_port_reset,metal_signoff,-0.623,-4.109,0.012,,0,3023
+register_port_reset,final_slice_signoff,0.061,0.000,0.014,,0,3131
+register_port_reset,final_top_signoff,0.018,0.000,0.008,,0,2934

@@ -19,6 +19,34 @@ west port registers' placement region shaded in the west strip, the M7
 supply pairs north to south over everything and the M6 straps east to west
 (`make doc-picture`). The slice's own picture is in the plan.
 
+## After release 1.2: the register port in reset
+
+The register port front end no longer serves a request that the logic
+behind it cannot take: it issues none while it is itself in reset, and
+none that it first samples later than the first `cfg_clk` edge after
+`rst_n` falls (a new reset synchronizer on `cfg_clk` sees `rst_n` at once;
+doc/interface.rst, "Where requests meet"; review R29). The bench's
+`+test=reset_cfg` and `+test=reset_clk` hold the two cases and failed on
+release 1.2's RTL. All three revisions share the front end, so both tops
+were laid out again and the metal change was made again on the new base
+top; the slices did not change. The targets check now judges the SLVT
+share and the top's outline on each level's last stage, and the interface
+states fourteen port behaviours more exactly.
+
+**Status.** `SIGNOFF_RECORD=1 make -j 4 signoff` on the content of commit
+`de9cf9e` wrote runs/signoff.csv (commit `4b1cb3d`): `vperm_slice`,
+`vperm_slice_final`, `vperm` and `vperm_final` SIGNOFF PASS, `vperm_metal`
+SIGNOFF OPEN on its two pending rows
+([runs/register_port_reset.rst](runs/register_port_reset.rst)). The own
+checks pass on the base and the final revision; on the metal change all
+but flat timing. The margins fell: the base top's setup at SS is +0.012 ns
+(flat +1.1 ps) against +0.055 ns in release 1.2, the final top's +0.018 ns
+(flat +8.1 ps), and the final revision's flat hold at FF +6.0 ps. The metal
+change, on the new base, misses setup at SS by 0.623 ns on 57 endpoints
+(release 1.2: 0.133 ns on 3) and the slew limit on 86 pins: its read mux
+and half its flag logic sit 50 to 115 um from their taps, since the new
+base placement leaves fewer spares near the register port.
+
 ## Release 1.2
 
 Release 1.2 prepares the base for a late change made in metal alone, and
@@ -129,38 +157,44 @@ from a clean checkout.
 
 ## Targets and results
 
-Every figure below comes from the run of release 1.2 described above:
-sign-off's figures from its whole runs (recorded in
-[runs/signoff.csv](runs/signoff.csv)), the rest from the own checks run
-afterwards on the same layouts (`make -k own-checks`). "Metal" is the base
+Every figure below comes from the layouts of the register port mend
+(commit `4b1cb3d`, runs/register_port_reset.rst): sign-off's figures from
+the whole runs of `SIGNOFF_RECORD=1 make -j 4 signoff` (recorded in
+[runs/signoff.csv](runs/signoff.csv)), the rest from the own checks that
+the same run made afterwards on the same layouts. "Metal" is the base
 changed in metal (`vperm_metal`); its slices are the base's.
 
 | Target (specification) | Base | Metal | Final | Source |
 |---|---|---|---|---|
 | Latency, index beat to result, conflict-free: at most 9 cycles | 8 | 8 | 8 (index), 9 (generated) | bench, `+test=workload`, `+test=generated_workload` |
-| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512 | 512; generated 512 | bench |
+| Result rate, conflict-free: 512 bits a cycle | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512; 485 for back-to-back gathers exactly as long as their 64-beat groups | 512; 485 for such gathers; generated 512, 482 for such gathers (below) | bench |
 | Load of a 64-beat group: at most 64 cycles | 64 | 64 | 64 | bench |
-| Slice about 16,000 cells (planned, with the drop) | 15,190 synthesized; 20,483 placed | the base's | 16,233 synthesized; 22,072 placed | sign-off, final netlists |
-| Top about 14,000 cells | 12,589 synthesized; 25,071 placed | 12,596 synthesized; 25,071 placed | 12,608 synthesized; 23,701 placed | sign-off, final netlists |
-| About 190,000 placed cells | 188,935 (8 slices and the top) | 188,935 | 200,277 | final netlists |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.071 ns; top +0.055 ns; flat +47.1 ps | top -0.133 ns, flat -133.9 ps (open) | slice +0.061 ns; top +0.072 ns; flat +60.9 ps | sign-off; flat timing |
-| Hold at SS and FF, 8 ps | slice +0.014 ns; top +0.005 ns; flat +0.9 ps at FF | top +0.005 ns; flat +0.9 ps at FF | slice +0.014 ns; top +0.011 ns; flat +10.5 ps at FF | sign-off; flat timing |
+| Slice about 22,000 cells (specification's estimate; planned at about 16,000 with the drop) | 15,190 synthesized; 20,483 placed | the base's | 16,233 synthesized; 22,072 placed | sign-off, last netlists |
+| Top about 14,000 cells | 12,596 synthesized; 23,683 placed | 12,603 synthesized; 23,683 placed | 12,612 synthesized; 22,598 placed | sign-off, last netlists |
+| About 190,000 placed cells | 187,547 (8 slices and the top) | 187,547 | 199,174 | last netlists |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.071 ns; top +0.012 ns; flat +1.1 ps | top -0.623 ns, flat -624.5 ps (open) | slice +0.061 ns; top +0.018 ns; flat +8.1 ps | sign-off; flat timing |
+| Hold at SS and FF, 8 ps | slice +0.014 ns; top +0.012 ns; flat +11.7 ps at FF | top +0.012 ns; flat +11.7 ps at FF | slice +0.014 ns; top +0.008 ns; flat +6.0 ps at FF | sign-off; flat timing |
 | Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | the base's | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
 | Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the base's | the same outline | `make targets`, sign-off routing |
 | Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same | the same outline | `make targets`, sign-off routing |
 | Frozen outlines: slice 8,130 to 8,140 um2, top 91,900 to 92,000 um2 | 8,137 and 91,995 um2 | the same | 8,137 and 91,995 um2 | sign-off goals |
 | Channels between slices at most 12 um | 4.872 um between columns, 4.960 um between rows | the same | the same | `make targets` |
-| SLVT at most 28% of cells per level | slice 2.4%, top 10.3% | top 10.2% | slice 3.6%, top 12.3% | final netlists |
-| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.49%, top 1.32%, 1.80% together | slice 0.49%, top 1.32%, 1.80% together | slice 0.53%, top 1.38%, 1.91% together | sign-off |
+| SLVT at most 28% of cells per level | slice 2.4%, top 9.9% | top 9.9% | slice 3.6%, top 10.6% | each level's last netlist (`make targets`, `make metal-targets`, `make final-targets`) |
+| Static IR drop within 3% (1.0% slice, 2.0% top) | slice 0.49%, top 1.27%, 1.76% together | slice 0.49%, top 1.27%, 1.76% together | slice 0.53%, top 1.53%, 2.06% together | sign-off |
 | Power on the workload | 694 mW, 85.4 mW a slice | 694 mW | 697 mW, 85.8 mW a slice | sign-off |
 | Scan shift through every chain | 8 slice chains, 9 top chains through all slices, spare flops included | the same, with the flops that the change takes | the same | `make scan-shift`, `make metal-scan-shift`, `make final-scan-shift` |
 | Outline, pins, macros and grid of the base | | base layers, pins, outline, ports and M5 to M7 unchanged | 10 of 10 frame rules at both levels; the same LEF pins | sign-off frozen, `make final-check`, `make handoff` |
 
-The whole unit places 188,935 cells in the base and 200,277 in the final
+The whole unit places 187,547 cells in the base and 199,174 in the final
 revision (eight slices and the top, spare, hold, repair and port buffers
-included), against the specification's about 190,000. The slice's planned
-size is about 16,000 synthesized cells (15,190 in the base and 7% more
-with the final drop). The IR drop judges each register file macro at its
+included), against the specification's about 190,000. The specification
+estimates about 22,000 cells a slice; the plan's size is about 16,000
+synthesized cells (15,190 in the base and 7% more with the final drop), and
+the base slice places 20,483. The final revision's 482 bits a cycle for
+generated gathers exactly as long as their 64-beat groups (136 cycles for
+two, 481.9 bits a cycle) comes from one simulation of the final RTL with
+the bench's generated workload changed to six such gathers; it is not one
+of the bench's own figures. The IR drop judges each register file macro at its
 Liberty power at 900 MHz, about 4.8 mW, above the specification's 1.5 mW
 (doc/plan.rst, "Power grid and IR drop").
 
@@ -193,11 +227,16 @@ Closed:
 * Flat timing, scan shift through every chain, the four-state reset check,
   the targets that sign-off does not measure and the frame check on both
   revisions, and all but flat timing on the metal change.
-* Review cases R1 to R28 (doc/design_review.rst), R4, R15 and R17 by the
+* Review cases R1 to R29 (doc/design_review.rst), R4, R15 and R17 by the
   final revision's runs, R19 to R23 by release 1.1's, R24 to R28 by
   release 1.2's (frozen check of `vperm_metal`, both benches, `make
   tie-check`, scan shift on the base and `vperm_metal`, the interface's
-  table of revisions).
+  table of revisions), R29 by `+test=reset_cfg` and `+test=reset_clk` in
+  all three revisions' benches.
+* The register port in reset: the front end's mend, both tops laid out
+  again with it and signed off, the metal change made again on the new
+  base, and the targets check on each level's last stage
+  (runs/register_port_reset.rst).
 * Release 1.2's spare cells and revision bits in both revisions, with the
   spare rule in the floorplan and frame checks and the ties counted in the
   routed layouts (runs/spare_cells.rst), the top's hold stage
@@ -206,27 +245,33 @@ Closed:
   layers and M5 to M7 held, equivalence and the RTL check passing
   (runs/metal_change.rst).
 * Hand-off views of the base, the metal change and the final revision
-  with the same LEF pins (`make handoff` on release 1.2's layouts,
-  doc/integration.rst).
+  with the same LEF pins (`make handoff` on the layouts of commit
+  `4b1cb3d`, doc/integration.rst).
 
 Open:
 
-* The metal change (`vperm_metal`) misses setup at SS by 0.133 ns on 3
-  endpoints and the slew limit on 17 pins at SS, both in
-  [signoff/pending](signoff/pending), after four placements of the change
-  (runs/metal_change.rst); `make metal-flat-timing` fails with the same
-  miss (-133.9 ps). The cause is the spare rule's density in the register
-  port, which the rule, set before the change, is not moved for.
-* The spares cost hold cells beyond their own: 9,871 in the base unit and
-  12,610 in the final unit, against 6,871 and 7,989 in release 1.1, and
-  the top's setup margin fell to +0.055 ns (base). They follow the port
-  registers' clock arrivals against the port budgets' reference, which
-  moved with the placement and trees that the fixed clusters changed; a
-  tree that clocks the port registers with that reference was not tried.
-  Flat hold at FF is +0.9 ps in the base (release 1.1: +10.5 ps).
-* The final revision's top measured 68.4 um from a register to its
-  nearest cluster on its layout, over the 60 um bound that holds where
-  the clusters are placed (runs/spare_cells.rst).
+* The metal change (`vperm_metal`) misses setup at SS by 0.623 ns on 57
+  endpoints (0.075 ns on 1 at TT) and the slew limit on 86 pins at SS, 15
+  at TT and 5 at FF, all in [signoff/pending](signoff/pending);
+  `make metal-flat-timing` fails with the same miss (-624.5 ps). On
+  release 1.2's base it missed by 0.133 ns on 3 endpoints after four
+  placements of the change (runs/metal_change.rst); on the base laid out
+  again with the register port mend, its read mux and half its flag logic
+  sit 50 to 115 um from their taps and its taps load the address nets
+  (runs/register_port_reset.rst). The cause is the spare rule's density in
+  the register port, which the rule, set before the change, is not moved
+  for; no further placement of the change was tried on the new base.
+* The spares cost hold cells beyond their own: 9,390 in the base unit and
+  12,192 in the final unit on the current layouts (9,871 and 12,610 in
+  release 1.2), against 6,871 and 7,989 in release 1.1. They follow the
+  port registers' clock arrivals against the port budgets' reference,
+  which moved with the placement and trees that the fixed clusters
+  changed; a tree that clocks the port registers with that reference was
+  not tried.
+* The tops' margins are thin on the current layouts: setup at SS +0.012 ns
+  at the base top (flat +1.1 ps) and +0.018 ns at the final top (flat
+  +8.1 ps), and flat hold at FF +6.0 ps in the final revision. Where the
+  margin went against release 1.2 (+0.055 and +0.072 ns) was not traced.
 * The top's hold stage leaves a few ps between the layout tool's reading
   of the west inputs' reference clock and sign-off's (runs/top_hold_stage.rst).
 * Known weaknesses from earlier releases stand: the mutant survivors that
@@ -243,7 +288,9 @@ RTL freeze: the base RTL was frozen at commit `df896d3`, and commit
 final drop cannot add a pin. The final revision is the patch
 `eco/rtl.patch` on that RTL. Release 1.2 added the revision wrapper to the
 base RTL (its reason: the metal change's revision bits), and the
-equivalence and RTL checks of both levels pass with it. The outlines are 97.848 x 83.160 um
+equivalence and RTL checks of both levels pass with it. After release 1.2
+the register port front end changed (review R29), with the top laid out
+again in all three revisions. The outlines are 97.848 x 83.160 um
 (8,137 um2) for the slice and 439.074 x 209.520 um (91,995 um2) for the
 top, in both revisions.
 
@@ -290,7 +337,9 @@ cells into the change, applies the edits, routes the changed nets on M2 to
 M4 with every other wire held, splices their wiring into the patched DEF
 and streams the GDS; a routing round that leaves violations is planned
 again without the spares nearest them. A stage reruns when the content of
-its scripts, constraints or RTL changes, not their dates.
+its scripts, constraints or RTL changes, not their dates; the slice
+floorplan reads its netlist by content, so a change to RTL outside the
+slice reruns the slice's synthesis but no slice layout.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD, Verilator, KLayout, Python 3, the ASAP7 platform of
