@@ -364,7 +364,8 @@ Register port
 A transfer is a four-phase handshake on ``cfg_clk``:
 
 #. The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and
-   raises ``cfg_req``. They must stay stable while ``cfg_req`` is high.
+   raises ``cfg_req``. They must stay stable while ``cfg_req`` is high,
+   except while the front end is in reset (see "Where requests meet").
 #. The unit performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` holds the value from the same
    edge.
@@ -375,9 +376,9 @@ A transfer is a four-phase handshake on ``cfg_clk``:
 With both clocks running and neither domain in reset, ``cfg_ack`` rises
 within 12 ``cfg_clk`` cycles of ``cfg_req``. When a reset of either domain
 meets a request, the 12 cycles count from the end of that reset, with 12
-more when a ``cfg_rst_n`` reset found a request in flight. A read or write of an address
-that is not in the map completes normally, the write is ignored, and the
-read returns zero.
+more when a ``cfg_rst_n`` reset found a request in flight. A read or write
+of an address that is not in the map completes normally, the write is
+ignored, and the read returns zero.
 
 Registers
 ---------
