@@ -173,9 +173,10 @@ change against 6.6 fF in the base); and a lost flag's spare flop into
 ``read_hold[16]`` (-0.330 ns). Round 1, with cluster 06, had placed part
 of the read mux 75 to 101 um away too. The
 cause is the one of release 1.2, the spare rule's density at the register
-port, on a placement that puts fewer spares near it; the rule is not moved
-for the change, and no further placement of the change was tried. Both
-items stay in signoff/pending with these figures.
+port; how the clusters near it moved against release 1.2's base was not
+measured. The rule is not moved for the change, and no further placement
+of the change was tried. Both items stay in signoff/pending with these
+figures.
 
 Targets judged on the last stage
 --------------------------------

@@ -44,8 +44,8 @@ but flat timing. The margins fell: the base top's setup at SS is +0.012 ns
 (flat +8.1 ps), and the final revision's flat hold at FF +6.0 ps. The metal
 change, on the new base, misses setup at SS by 0.623 ns on 57 endpoints
 (release 1.2: 0.133 ns on 3) and the slew limit on 86 pins: its read mux
-and half its flag logic sit 50 to 115 um from their taps, since the new
-base placement leaves fewer spares near the register port.
+and half its flag logic sit 50 to 115 um from their taps, and its taps
+load the register port's address nets.
 
 ## Release 1.2
 
