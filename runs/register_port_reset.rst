@@ -178,6 +178,32 @@ measured. The rule is not moved for the change, and no further placement
 of the change was tried. Both items stay in signoff/pending with these
 figures.
 
+The clean run with the release bars
+-----------------------------------
+
+``make -j 4 signoff`` in a clean checkout of commit ``d3d7a71`` (the RTL,
+flow and runs/signoff.csv of ``4b1cb3d``), with an empty build folder,
+alone on the machine, took 99 minutes. Every DEF that it built (both
+slices, both tops' hold stages, the metal change) is byte for byte the
+recording run's. The checkout lay where no locked copies are beside it,
+so ``lock`` had nothing to compare there (it passed in the recording
+run):
+
+.. code-block:: text
+
+   SIGNOFF PASS vperm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vperm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vperm_final: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF OPEN vperm_metal (not signed off): 28 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, faults
+
+The ``record`` check passed at all five (19, 22, 20, 23 and 20 items), and
+the own checks gave the same results as in the recording run, flat timing
+to the hundredth of a picosecond. ``make`` ended with status 2 on the
+metal change's flat timing, the listed miss. An earlier start of this run
+was killed by the kernel out of memory while the CI run and ``make
+handoff`` ran beside it, and was started again alone.
+
 Targets judged on the last stage
 --------------------------------
 

@@ -82,3 +82,8 @@ register_port_reset,top_signoff,0.012,0.000,0.012,,0,3023
 register_port_reset,metal_signoff,-0.623,-4.109,0.012,,0,3023
 register_port_reset,final_slice_signoff,0.061,0.000,0.014,,0,3131
 register_port_reset,final_top_signoff,0.018,0.000,0.008,,0,2934
+register_port_reset_clean,slice_signoff,0.071,0.000,0.014,,0,2905
+register_port_reset_clean,top_signoff,0.012,0.000,0.012,,0,3023
+register_port_reset_clean,metal_signoff,-0.623,-4.109,0.012,,0,3023
+register_port_reset_clean,final_slice_signoff,0.061,0.000,0.014,,0,3131
+register_port_reset_clean,final_top_signoff,0.018,0.000,0.008,,0,2934

@@ -34,9 +34,12 @@ share and the top's outline on each level's last stage, and the interface
 states fourteen port behaviours more exactly.
 
 **Status.** `SIGNOFF_RECORD=1 make -j 4 signoff` on the content of commit
-`de9cf9e` wrote runs/signoff.csv (commit `4b1cb3d`): `vperm_slice`,
-`vperm_slice_final`, `vperm` and `vperm_final` SIGNOFF PASS, `vperm_metal`
-SIGNOFF OPEN on its two pending rows
+`de9cf9e` wrote runs/signoff.csv (commit `4b1cb3d`). Then one `make -j 4
+signoff` in a clean checkout of commit `d3d7a71` (the same RTL, flow and
+record), with an empty build folder, built every layout again, each DEF
+byte for byte as in the recording run, in 99 minutes: `vperm_slice`,
+`vperm_slice_final`, `vperm` and `vperm_final` SIGNOFF PASS with the
+release bars, `vperm_metal` SIGNOFF OPEN on its two pending rows
 ([runs/register_port_reset.rst](runs/register_port_reset.rst)). The own
 checks pass on the base and the final revision; on the metal change all
 but flat timing. The margins fell: the base top's setup at SS is +0.012 ns
@@ -161,8 +164,9 @@ Every figure below comes from the layouts of the register port mend
 (commit `4b1cb3d`, runs/register_port_reset.rst): sign-off's figures from
 the whole runs of `SIGNOFF_RECORD=1 make -j 4 signoff` (recorded in
 [runs/signoff.csv](runs/signoff.csv)), the rest from the own checks that
-the same run made afterwards on the same layouts. "Metal" is the base
-changed in metal (`vperm_metal`); its slices are the base's.
+the same run made afterwards on the same layouts; the clean run on
+`d3d7a71` gave the same layouts and figures. "Metal" is the base changed
+in metal (`vperm_metal`); its slices are the base's.
 
 | Target (specification) | Base | Metal | Final | Source |
 |---|---|---|---|---|
