@@ -15,6 +15,8 @@ TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/vperm_slice_slow.lib
 LAYOUT_THREADS ?= 4
 
 TOP_SLICE_LIBS := $(foreach corner,slow fast,$(TOP_SLICE_VIEWS)/vperm_slice_$(corner).lib)
+# sign-off's extraction for the ECO and hold stages reads the slice's views at all three corners
+TOP_SLICE_SIGNOFF_LIBS := $(TOP_SLICE_LIBS) $(TOP_SLICE_VIEWS)/vperm_slice_typical.lib
 TOP_SLICE_GDS ?= build/vperm_slice/final/final.gds
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/vperm.odb
@@ -81,7 +83,7 @@ TOP_ECO_PARASITICS ?= build/signoff/vperm.eco/parasitics
 TOP_SIGNOFF ?= signoff/vperm.toml
 TOP_TIMING_ECO := $(TOP_BUILD)/eco/vperm.odb
 
-$(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL)
+$(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_FINAL) $(TOP_SLICE_SIGNOFF_LIBS)
 	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_ECO_PARASITICS:/parasitics=)
 
 $(TOP_TIMING_ECO): $(TOP_FINAL) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef $(call content,$(TOP_SDC)) $(TOP_SLICE_LIBS) \
@@ -108,7 +110,7 @@ top-eco: $(TOP_BUILD)/hold/check.txt $(TOP_BUILD)/hold/final.gds
 	cp $(TOP_BUILD)/hold/final.def $(TOP_BUILD)/final/final.def
 	cp $(TOP_BUILD)/hold/final.gds $(TOP_BUILD)/final/final.gds
 
-$(TOP_HOLD_PARASITICS)/SS.spef $(TOP_HOLD_PARASITICS)/FF.spef &: $(TOP_TIMING_ECO)
+$(TOP_HOLD_PARASITICS)/SS.spef $(TOP_HOLD_PARASITICS)/FF.spef &: $(TOP_TIMING_ECO) $(TOP_SLICE_SIGNOFF_LIBS)
 	cp $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/final/final.def
 	signoff run $(TOP_SIGNOFF) --only parasitics -j 8 --out $(TOP_HOLD_PARASITICS:/parasitics=)
 
