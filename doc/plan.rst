@@ -1111,10 +1111,20 @@ resized, and the fill stays (``make metal-final``, ``flow/metal.mk``).
    without those layers. The plan builds the change from the spare kinds
    (with one input tied, an OAI21 stands in for a NAND2 or a NOR2, a NOR2
    for an inverter), checks the planned cells against the change on the
-   same patterns, and chooses spares: a cell that reads design nets goes
-   to the spare nearest their drivers, the others between the cells that
-   feed them, and a spare whose loads lie over 30 um away drives them
-   through its cluster's buffer.
+   same patterns, and chooses spares. ``REPLAYs.lost`` is read one-hot:
+   the design's decoded address (``address[2:0] == s``) selects each
+   flag, an AO22 for each pair of slices, and a NOR2-NAND2 tree joins the
+   pairs, so that each decode net gains one branch where a mux tree would
+   load every address bit at each of its muxes. First places follow
+   distance (a cell that reads design nets goes to the spare nearest their
+   drivers, the others between the cells that feed them, with a cluster's
+   buffer on loads over 30 um away); then a timing-driven placement
+   (``flow/metal/timing_place.py``) moves cells between the spares of the
+   clusters within 125 um of the register block and adds or drops
+   buffers, by simulated annealing from a fixed seed, against a wire and
+   gate model at SS timed from sign-off's parasitics of the base at the
+   tapped nets (``flow/metal/taps.tcl``): arrival and worst slack of each
+   tapped net, the base paths that a branch slows, and the slew limit.
 #. The edits are applied to the database, and a scratch session reads
    the patched DEF with every other net turned into a special net, so the
    router only avoids those wires, and routes the changed nets on M2 to M4

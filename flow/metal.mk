@@ -16,6 +16,23 @@ METAL_ROUNDS ?= 4
 METAL_SETUP := flow/lib/setup.tcl flow/vperm/setup.tcl tools/layout_hooks.tcl flow/metal/nets.tcl
 
 METAL_PLAN := $(METAL_BUILD)/plan
+# The placement of the change: "timing" moves the plan's first places by a
+# wire and gate model timed from sign-off's parasitics of the base
+# (flow/metal/timing_place.py); "greedy" keeps them, as release 1.2 did.
+METAL_PLACEMENT ?= timing
+# How the flags are read into read_hold[16]: "onehot" on the design's
+# decoded address, or "tree", muxes on the address bits, as release 1.2 did.
+METAL_READ ?= onehot
+# Options of the timing-driven placement's model (flow/metal/plan.py):
+# --tap-buffers and --tap-slews; none in the layout that ships.
+METAL_MODEL_OPTIONS ?=
+# "yes": with the timing-driven placement, a later round repairs the earlier
+# round's places rather than planning anew; not in the layout that ships.
+METAL_REPAIR ?= no
+# These four are settings, not content that make follows: a run with others
+# takes a build folder of its own (METAL_BUILD=...).
+METAL_TAPS := $(METAL_BUILD)/taps
+METAL_TAP_TIMING := $(METAL_TAPS)/taps.timing
 METAL_EDITS := $(METAL_PLAN)/edits.tcl
 METAL_PATCH := $(METAL_BUILD)/patch/vperm.def
 METAL_NETS := $(METAL_BUILD)/patch/changed.nets
@@ -32,15 +49,36 @@ metal-plan metal-route: $(METAL_ROUTE)
 metal-final: $(METAL_FINAL) $(METAL_BUILD)/final/final.gds $(METAL_BUILD)/final/vperm.odb
 metal-gds: $(METAL_BUILD)/final/final.gds
 
+# The base's timing at the nets that the change taps, on sign-off's
+# parasitics of the base top's last database at SS.
+$(METAL_TAP_TIMING): $(METAL_START) $(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_SLICE_LIBS) $(call content,$(TOP_SDC)) \
+		$(call content,$(METAL_SETUP) flow/metal/plan.py flow/metal/taps.tcl)
+	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	rm -rf $(METAL_TAPS)
+	mkdir -p $(METAL_TAPS)
+	python3 flow/metal/plan.py $(METAL_START_NETLIST) $(METAL_START_DEF) --taps $(METAL_TAPS)/taps.nets --read $(METAL_READ) \
+		> $(METAL_TAPS)/taps_list.log 2>&1 || { tail -20 $(METAL_TAPS)/taps_list.log; exit 1; }
+	$(call top_layout,flow/metal/taps.tcl,$(notdir $(METAL_TAPS)),TIMED_STAGE=$(TOP_LAST_STAGE) \
+		PARASITICS=$(abspath $(TOP_HOLD_CHECK_PARASITICS)) TAP_NETS=$(abspath $(METAL_TAPS))/taps.nets \
+		TAP_TIMING=$(abspath $@))
+
+METAL_PLAN_TIMING := $(if $(filter timing,$(METAL_PLACEMENT)),--timing $(METAL_TAP_TIMING) $(METAL_MODEL_OPTIONS))
+
 $(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(TOP_SLICE_LEF) \
+		$(if $(filter timing,$(METAL_PLACEMENT)),$(METAL_TAP_TIMING) $(call content,flow/metal/timing_place.py)) \
 		$(call content,$(METAL_SETUP) flow/metal/plan.py flow/metal/avoid.py flow/metal/patch.tcl flow/metal/route.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
+	$(if $(filter timing greedy,$(METAL_PLACEMENT)),,$(error METAL_PLACEMENT is $(METAL_PLACEMENT), not timing or greedy))
 	rm -rf $(METAL_PLAN) $(dir $(METAL_PATCH)) $(dir $(METAL_ROUTE))
 	mkdir -p $(METAL_PLAN)
 	: > $(METAL_PLAN)/avoid.txt
 	for round in $$(seq 1 $(METAL_ROUNDS)); do \
+		start=; \
+		if [ -n "$(METAL_PLAN_TIMING)" ] && [ "$(METAL_REPAIR)" = yes ] && [ $$round -gt 1 ]; then \
+			start="--start $(METAL_PLAN)/places_$$((round - 1)).txt"; fi; \
 		python3 flow/metal/plan.py $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_PLAN)/edits_$$round.tcl \
-			$(METAL_PLAN)/plan_$$round.txt $(METAL_PLAN)/avoid.txt > $(METAL_PLAN)/plan_$$round.log 2>&1 \
+			$(METAL_PLAN)/plan_$$round.txt $(METAL_PLAN)/avoid.txt $(METAL_PLAN_TIMING) --read $(METAL_READ) \
+			--places $(METAL_PLAN)/places_$$round.txt $$start > $(METAL_PLAN)/plan_$$round.log 2>&1 \
 			|| { tail -20 $(METAL_PLAN)/plan_$$round.log; exit 1; }; \
 		$(call metal_layout,flow/metal/patch.tcl,$(dir $(METAL_PATCH)),patch,START_DB=$(abspath $(METAL_START)) \
 			EDITS=$(abspath $(METAL_PLAN))/edits_$$round.tcl) || { tail -20 $(dir $(METAL_PATCH))/patch.log; exit 1; }; \
@@ -52,7 +90,7 @@ $(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(T
 		fi; \
 		tail -3 $(dir $(METAL_ROUTE))/route.log; \
 		python3 flow/metal/avoid.py $(dir $(METAL_ROUTE))/drc.rpt $(METAL_PLAN)/edits_$$round.tcl \
-			$(METAL_START_DEF) >> $(METAL_PLAN)/avoid.txt || exit 1; \
+			$(METAL_START_DEF) $(dir $(METAL_ROUTE))/route.log >> $(METAL_PLAN)/avoid.txt || exit 1; \
 	done; \
 	echo "metal change: no round of $(METAL_ROUNDS) routed"; exit 1
 

@@ -5,10 +5,21 @@ Reads the routed netlist and DEF of the base top, finds the nets that the
 change needs by their logic function, and writes the connection edits that
 wire spare cells into the design (eco/metal_rtl.patch gives the RTL).
 
-    plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID]
+    plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID] [--timing TIMING] [--read tree|onehot]
+            [--places PLACES] [--start PLACES] [--tap-buffers] [--tap-slews]
+    plan.py NETLIST.v DEF --taps NETS [--read tree|onehot]
 
 AVOID lists spare instances, one a line, that an earlier round could not
-route to; the plan takes none of them.
+route to; the plan takes none of them. With --taps the plan writes the
+design nets that the change reads, one a line, for flow/metal/taps.tcl,
+and stops. With --timing, that script's report, the first places are
+improved by flow/metal/timing_place.py. --read chooses how the flags are
+read: a tree of muxes on the address bits (the default), or one-hot on
+the design's decoded address. --places writes the spares that each cell,
+buffer and tapped net's buffer takes; --start repairs such places of an
+earlier round (with --timing) in place of planning anew. --tap-buffers
+lets the timing-driven placement put spare buffers on tapped nets, and
+--tap-slews gives its model the tapped nets' slews from the base's timing.
 """
 
 import glob
@@ -18,6 +29,9 @@ import re
 import sys
 
 import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import timing_place  # noqa: E402
 
 SLICES = 8
 PATTERNS = 64 * 64
@@ -170,13 +184,183 @@ class Design:
         return self.values[net]
 
 
+# Clusters that the timing-driven placement may use: their centres lie within
+# this distance of the replay counters. Beyond it (the next clusters of the
+# base top lie 150 um and more away) a wire to the register block and back
+# is far longer than an x1 spare drives within the slew limit.
+TIMING_RADIUS_UM = 125
+
+
+def read_start(path):
+    """The places of an earlier round, as --places wrote them."""
+    start = {"cell": {}, "buffer": {}, "tap": {}}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 3 or fields[0] not in start:
+                    fail(f"{path}: unreadable line: {line.strip()}")
+                start[fields[0]][fields[1]] = fields[2]
+    except OSError as error:
+        fail(str(error))
+    if not start["cell"]:
+        fail(f"{path} holds no places")
+    return start
+
+
+def place_by_timing(cells, chosen, buffered, places, design, avoid, centres, block_centre, read_anchor,
+                    hold16, stand_ins, timing_path, report, start=None, model_options=None):
+    """Moves the first places by flow/metal/timing_place.py; returns chosen, buffered and used."""
+    try:
+        timing = timing_place.read_timing(timing_path)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    near_clusters = {c for c, centre in centres.items()
+                     if ((centre[0] - block_centre[0]) ** 2 + (centre[1] - block_centre[1]) ** 2) ** 0.5
+                     <= TIMING_RADIUS_UM}
+    slots = {}
+    for name, (master, x, y) in places.items():
+        match = SPARE.match(name)
+        if match and master in KINDS and name not in avoid and int(match.group(1)) in near_clusters:
+            slots[name] = (KINDS[master], int(match.group(1)), (x, y))
+    for output, (instance, real, pin_map, tied, cluster) in chosen.items():
+        if instance not in slots:
+            slots[instance] = (real, cluster, places[instance][1:])
+    for output, instance in buffered.items():
+        if instance not in slots:
+            match = SPARE.match(instance)
+            slots[instance] = ("buf", int(match.group(1)), places[instance][1:])
+    tap_pins = {}
+    for kind, pins, output, group in cells:
+        for source in pins.values():
+            if source[0] != "net" or source[1] in tap_pins:
+                continue
+            net = source[1]
+            names = [design.driver[net][0]] if net in design.driver else []
+            names += [name for name, pin in design.loads.get(net, [])]
+            tap_pins[net] = [places[name][1:] for name in names if name in places]
+    # tapped nets that drive the driver of another, directly or through one cell
+    def inputs_of(net):
+        source = design.driver.get(net)
+        if source is None:
+            return set()
+        master, connections = design.instances[source[0]]
+        if not design.combinational(master):
+            return set()
+        return {n for p, n in connections.items() if p != source[1] and n in design.driver}
+    upstream = {}
+    for net in tap_pins:
+        near = inputs_of(net)
+        for n in list(near):
+            near |= inputs_of(n)
+        upstream[net] = sorted(n for n in near if n in tap_pins and n != net)
+    placer = timing_place.Placer(cells, slots, tap_pins, timing, read_anchor, hold16, stand_ins, fail, upstream,
+                                 **(model_options or {}))
+    assign = [chosen[output][0] for kind, pins, output, group in cells]
+    if start is None:
+        assign, buffers, tap_buffers = placer.anneal(assign, dict(buffered), report)
+    else:
+        # A later round repairs the earlier one's places: cells on spares
+        # now left out move to the nearest free spare that can stand in,
+        # and the annealing starts cooler, so that the rest mostly stays.
+        first = []
+        taken = set()
+        for kind, pins, output, group in cells:
+            instance = start["cell"].get(output)
+            if instance is None:
+                fail(f"the earlier places have no cell {output}")
+            first.append(instance if instance in slots and instance not in avoid else None)
+            taken.add(first[-1])
+        buffers = {o: b for o, b in start["buffer"].items() if b in slots and b not in avoid}
+        tap_buffers = {n: b for n, b in start["tap"].items() if b in slots and b not in avoid and n in tap_pins}
+        taken |= set(buffers.values()) | set(tap_buffers.values())
+        for i, instance in enumerate(first):
+            if instance is not None:
+                continue
+            output = cells[i][2]
+            old = places[start["cell"][output]][1:]
+            options = [slot for slot in slots if slot not in taken and placer.compatible(i, slot)]
+            if not options:
+                fail(f"no free spare for {output}")
+            first[i] = min(options, key=lambda slot: (abs(slots[slot][2][0] - old[0]) + abs(slots[slot][2][1] - old[1]), slot))
+            taken.add(first[i])
+        report.append("places repaired from the earlier round's, annealing from %.0f" % timing_place.REPAIR_TEMPERATURE)
+        assign, buffers, tap_buffers = placer.anneal(first, buffers, report, tap_buffers, timing_place.REPAIR_TEMPERATURE)
+    new_chosen = {}
+    for (kind, pins, output, group), instance in zip(cells, assign):
+        real = slots[instance][0]
+        for choice_real, pin_map, tied in stand_ins.get(kind, [(kind, {}, {})]):
+            if choice_real == real:
+                new_chosen[output] = (instance, real, pin_map, tied, slots[instance][1])
+                break
+        else:
+            fail(f"{instance} cannot stand in for {kind}")
+    used = []
+    for kind, pins, output, group in cells:
+        instance, real, pin_map, tied, cluster = new_chosen[output]
+        points = [places[design.driver[source[1]][0]][1:] for source in pins.values()
+                  if source[0] == "net" and source[1] in design.driver]
+        points += [places[new_chosen[source[1]][0]][1:] for source in pins.values() if source[0] in ("cell", "flop")]
+        here = places[instance][1:]
+        reach = max((abs(here[0] - p[0]) + abs(here[1] - p[1]) for p in points), default=0.0)
+        used.append((output, kind if real == kind else f"{kind} ({real})", instance, reach))
+    for output, instance in buffers.items():
+        here = places[instance][1:]
+        start = places[new_chosen[output][0]][1:]
+        used.append((f"{output}_buffer", "buf", instance, abs(here[0] - start[0]) + abs(here[1] - start[1])))
+    for net, instance in tap_buffers.items():
+        here = places[instance][1:]
+        start = places[design.driver[net][0]][1:]
+        used.append((f"tap {net}", "buf", instance, abs(here[0] - start[0]) + abs(here[1] - start[1])))
+    report.append("timing-driven places: the distance after each cell is its longest input wire, Manhattan")
+    return new_chosen, buffers, tap_buffers, used
+
+
 def main():
-    if len(sys.argv) not in (5, 6):
-        fail("usage: plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID]")
-    netlist, def_path, edits_path, report_path = sys.argv[1:5]
+    arguments = sys.argv[1:]
+    timing_path = taps_path = None
+    places_out = start_path = None
+    model_options = {"tap_buffers": "--tap-buffers" in arguments, "tap_slews": "--tap-slews" in arguments}
+    arguments = [a for a in arguments if a not in ("--tap-buffers", "--tap-slews")]
+    read_mux = "tree"
+    for option in ("--places", "--start"):
+        if option in arguments:
+            at = arguments.index(option)
+            if at + 1 >= len(arguments):
+                fail(f"{option} needs a file")
+            if option == "--places":
+                places_out = arguments[at + 1]
+            else:
+                start_path = arguments[at + 1]
+            del arguments[at:at + 2]
+    if "--read" in arguments:
+        at = arguments.index("--read")
+        if at + 1 >= len(arguments) or arguments[at + 1] not in ("tree", "onehot"):
+            fail("--read takes tree or onehot")
+        read_mux = arguments[at + 1]
+        del arguments[at:at + 2]
+    for option in ("--timing", "--taps"):
+        if option in arguments:
+            at = arguments.index(option)
+            if at + 1 >= len(arguments):
+                fail(f"{option} needs a file")
+            if option == "--timing":
+                timing_path = arguments[at + 1]
+            else:
+                taps_path = arguments[at + 1]
+            del arguments[at:at + 2]
+    if taps_path is not None:
+        if len(arguments) != 2 or timing_path is not None:
+            fail("usage: plan.py NETLIST.v DEF --taps NETS")
+        netlist, def_path = arguments
+        edits_path = report_path = None
+    elif len(arguments) in (4, 5):
+        netlist, def_path, edits_path, report_path = arguments[:4]
+    else:
+        fail("usage: plan.py NETLIST.v DEF EDITS.tcl REPORT.txt [AVOID] [--timing TIMING]")
     avoid = set()
-    if len(sys.argv) == 6:
-        with open(sys.argv[5]) as handle:
+    if len(arguments) == 5:
+        with open(arguments[4]) as handle:
             avoid = {line.strip() for line in handle if line.strip()}
     functions = read_functions()
     instances = read_netlist(netlist)
@@ -371,27 +555,49 @@ def main():
         cells.append(("flop", {"D": ("cell", f"lost{s}_next")}, f"lost{s}", "counter"))
         lost_flops[s] = f"lost{s}"
 
-    # read: ~lost[address] by a tree of muxes, then into bit 16 of the read hold
-    for i in range(3):
-        signal(f"address{i}", *find(address[i], f"address{i}"))
-    level = [("flop", f"lost{s}") for s in range(SLICES)]
-    for i in range(3):
-        following = []
-        for k in range(0, len(level), 2):
-            output = f"select{i}_{k // 2}"
-            if len(level) > 2 or not NAND_LAST_MUX:
-                cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
-                                       "B1": need(f"address{i}", False, "read"), "B2": level[k]}, output, "read"))
-            else:
-                # the last mux of NAND2s, since a cluster holds two AO22s
-                cells.append(("nand2", {"A": need(f"address{i}", True, "read"), "B": level[k + 1]},
-                              f"{output}_high_n", "read"))
-                cells.append(("nand2", {"A": need(f"address{i}", False, "read"), "B": level[k]},
-                              f"{output}_low_n", "read"))
-                cells.append(("nand2", {"A": ("cell", f"{output}_high_n"), "B": ("cell", f"{output}_low_n")},
-                              output, "read"))
-            following.append(("cell", output))
-        level = following
+    # read: ~lost[address], then into bit 16 of the read hold
+    if read_mux == "tree":
+        # a tree of muxes on the address bits
+        for i in range(3):
+            signal(f"address{i}", *find(address[i], f"address{i}"))
+        level = [("flop", f"lost{s}") for s in range(SLICES)]
+        for i in range(3):
+            following = []
+            for k in range(0, len(level), 2):
+                output = f"select{i}_{k // 2}"
+                if len(level) > 2 or not NAND_LAST_MUX:
+                    cells.append(("ao22", {"A1": need(f"address{i}", True, "read"), "A2": level[k + 1],
+                                           "B1": need(f"address{i}", False, "read"), "B2": level[k]},
+                                  output, "read"))
+                else:
+                    # the last mux of NAND2s, since a cluster holds two AO22s
+                    cells.append(("nand2", {"A": need(f"address{i}", True, "read"), "B": level[k + 1]},
+                                  f"{output}_high_n", "read"))
+                    cells.append(("nand2", {"A": need(f"address{i}", False, "read"), "B": level[k]},
+                                  f"{output}_low_n", "read"))
+                    cells.append(("nand2", {"A": ("cell", f"{output}_high_n"), "B": ("cell", f"{output}_low_n")},
+                                  output, "read"))
+                following.append(("cell", output))
+            level = following
+    else:
+        # One-hot: the design's decoded address (address[2:0] == s) selects
+        # each flag, an AO22 for each pair of slices, and their OR is the
+        # selected flag, as only one decode is high. Each decode net gains
+        # one branch, where the tree loads each address bit at every mux.
+        for s in range(SLICES):
+            decode = numpy.ones(PATTERNS, bool)
+            for i in range(3):
+                decode &= address[i] if (s >> i) & 1 else ~address[i]
+            signal(f"decode{s}", *find(decode, f"decode{s}"))
+        for k in range(SLICES // 2):
+            cells.append(("ao22", {"A1": need(f"decode{2 * k}", True, "read"), "A2": ("flop", f"lost{2 * k}"),
+                                   "B1": need(f"decode{2 * k + 1}", True, "read"),
+                                   "B2": ("flop", f"lost{2 * k + 1}")}, f"pair{k}", "read"))
+        for k in range(2):
+            cells.append(("nor2", {"A": ("cell", f"pair{2 * k}"), "B": ("cell", f"pair{2 * k + 1}")},
+                          f"pairs{k}_n", "read"))
+        cells.append(("nand2", {"A": ("cell", "pairs0_n"), "B": ("cell", "pairs1_n")}, "selected", "read"))
+        level = [("cell", "selected")]
     hold16 = register("u_registers.read_hold[16]")
     old_data = design.instances[hold16][1]["D"]
     if old_data in upper:
@@ -462,6 +668,15 @@ def main():
     if not numpy.array_equal(computed["hold16_data"], expected):
         fail("read_hold[16]: the planned cells differ from the change")
     report.append(f"function of the planned cells: equal to the change on {PATTERNS} patterns")
+
+    tapped_nets = sorted({source[1] for kind, pins, output, group in cells
+                          for source in pins.values() if source[0] == "net"})
+    if taps_path is not None:
+        with open(taps_path, "w") as handle:
+            handle.write("\n".join(tapped_nets) + "\n")
+        print("\n".join(report))
+        print(f"{len(tapped_nets)} tapped nets written to {taps_path}")
+        return
 
     # spares
     spares = {}
@@ -590,6 +805,36 @@ def main():
         "  $iterm connect [eco_net $net]",
         "}",
     ]
+    # Long wires: a cell or spare flop whose loads lie over BUFFER_UM from
+    # its cluster drives them through its cluster's buffer, where one is left.
+    loads_of = {}
+    for kind, pins, output, group in cells:
+        for pin, source in pins.items():
+            if source[0] in ("cell", "flop"):
+                loads_of.setdefault(source[1], []).append(centres[chosen[output][4]])
+    loads_of.setdefault("hold16_data", []).append(read_anchor)
+    buffered = {}
+    tap_buffers = {}
+    for kind, pins, output, group in cells:
+        cluster = chosen[output][4]
+        far = [point for point in loads_of.get(output, []) if distance_to(cluster, point) > BUFFER_UM]
+        if far and spares.get((cluster, "buf")):
+            buffered[output] = spares[(cluster, "buf")].pop(0)
+            used.append((f"{output}_buffer", "buf", buffered[output], distance_to(cluster, far[0])))
+
+    if timing_path is not None:
+        chosen, buffered, tap_buffers, used = place_by_timing(
+            cells, chosen, buffered, places, design, avoid, centres, block_centre, read_anchor, hold16,
+            stand_ins, timing_path, report, read_start(start_path) if start_path else None, model_options)
+    if places_out is not None:
+        with open(places_out, "w") as handle:
+            for kind, pins, output, group in cells:
+                handle.write(f"cell {output} {chosen[output][0]}\n")
+            for output, instance in sorted(buffered.items()):
+                handle.write(f"buffer {output} {instance}\n")
+            for net, instance in sorted(tap_buffers.items()):
+                handle.write(f"tap {net} {instance}\n")
+
     flop_outputs = {}
     for kind, pins, output, group in cells:
         if kind == "flop":
@@ -602,32 +847,21 @@ def main():
                 fail(f"spare flop {instance}'s output net {net} has wiring on M5 or above")
             flop_outputs[output] = net
 
-    # Long wires: a cell or spare flop whose loads lie over BUFFER_UM from
-    # its cluster drives them through its cluster's buffer, where one is left.
-    loads_of = {}
-    for kind, pins, output, group in cells:
-        for pin, source in pins.items():
-            if source[0] in ("cell", "flop"):
-                loads_of.setdefault(source[1], []).append(centres[chosen[output][4]])
-    loads_of.setdefault("hold16_data", []).append(read_anchor)
-    buffered = {}
-    for kind, pins, output, group in cells:
-        cluster = chosen[output][4]
-        far = [point for point in loads_of.get(output, []) if distance_to(cluster, point) > BUFFER_UM]
-        if far and spares.get((cluster, "buf")):
-            buffered[output] = spares[(cluster, "buf")].pop(0)
-            used.append((f"{output}_buffer", "buf", buffered[output], distance_to(cluster, far[0])))
 
     def resolve(source, load_cluster=None):
         kind, name = source
         if kind == "net":
-            return name
+            return f"eco_tap{name}" if name in tap_buffers else name
         if kind == "flop":
             if name in buffered and load_cluster != chosen[name][4]:
                 return f"eco_{name}_far"
             return flop_outputs[name]
         return f"eco_{name}"
 
+    # a buffer on a tapped net drives the change's loads of that net
+    for net, instance in tap_buffers.items():
+        lines.append(f"eco_connect {{{instance}}} A {{{net}}}")
+        lines.append(f"eco_connect {{{instance}}} Y {{eco_tap{net}}}")
     for output, instance in buffered.items():
         if chosen[output][1] == "flop":
             lines.append(f"eco_connect {{{instance}}} A {{{flop_outputs[output]}}}")
@@ -687,9 +921,12 @@ def main():
     if avoid:
         report.append(f"spares left out after an earlier round: {', '.join(sorted(avoid))}")
     left = {}
-    for (cluster, kind), names in spares.items():
-        if centres[cluster][1] < 19.016:
-            left[kind] = left.get(kind, 0) + len(names)
+    taken = {entry[2] for entry in used}
+    for name, (master, x, y) in places.items():
+        match = SPARE.match(name)
+        if (match and master in KINDS and name not in avoid and name not in taken
+                and centres[int(match.group(1))][1] < 19.016):
+            left[KINDS[master]] = left.get(KINDS[master], 0) + 1
     report.append("spares left in the south strip's clusters: " + ", ".join(f"{k} {v}" for k, v in sorted(left.items())))
     with open(report_path, "w") as handle:
         handle.write("\n".join(report) + "\n")
