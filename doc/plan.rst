@@ -1123,8 +1123,12 @@ resized, and the fill stays (``make metal-final``, ``flow/metal.mk``).
    clusters within 125 um of the register block and adds or drops
    buffers, by simulated annealing from a fixed seed, against a wire and
    gate model at SS timed from sign-off's parasitics of the base at the
-   tapped nets (``flow/metal/taps.tcl``): arrival and worst slack of each
-   tapped net, the base paths that a branch slows, and the slew limit.
+   tapped nets (``flow/metal/taps.tcl``): arrival, worst slack and slew of
+   each tapped net, the base paths that a branch slows, and the slew
+   limit. The placement may put a spare buffer on a tapped net, so that
+   the design's driver sees one short branch. Spares listed in
+   ``flow/metal/avoid_start.txt``, which routing could not reach on this
+   base, are left out from the first round.
 #. The edits are applied to the database, and a scratch session reads
    the patched DEF with every other net turned into a special net, so the
    router only avoids those wires, and routes the changed nets on M2 to M4

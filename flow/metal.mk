@@ -24,13 +24,22 @@ METAL_PLACEMENT ?= timing
 # decoded address, or "tree", muxes on the address bits, as release 1.2 did.
 METAL_READ ?= onehot
 # Options of the timing-driven placement's model (flow/metal/plan.py):
-# --tap-buffers and --tap-slews; none in the layout that ships.
-METAL_MODEL_OPTIONS ?=
+# --tap-buffers lets it put spare buffers on tapped nets, --tap-slews gives
+# it the tapped nets' slews on the base; the layout that ships has both.
+METAL_MODEL_OPTIONS ?= --tap-buffers --tap-slews
 # "yes": with the timing-driven placement, a later round repairs the earlier
 # round's places rather than planning anew; not in the layout that ships.
 METAL_REPAIR ?= no
-# These four are settings, not content that make follows: a run with others
-# takes a build folder of its own (METAL_BUILD=...).
+# A file of spare cells, one a line, that the first round already leaves
+# out, as a later round leaves out those named by an earlier round's
+# violations: in the layout that ships, the spares of cluster 06 that no
+# routing round could reach (flow/metal/avoid_start.txt); empty for none.
+METAL_AVOID_START ?= flow/metal/avoid_start.txt
+# The settings above are written to a file that make follows by content,
+# so that a change of them reruns the change's plan and routing.
+METAL_SETTINGS := $(METAL_BUILD)/settings.txt
+METAL_SETTINGS_TEXT := placement=$(METAL_PLACEMENT) read=$(METAL_READ) model=$(METAL_MODEL_OPTIONS) \
+	repair=$(METAL_REPAIR) avoid=$(METAL_AVOID_START) layers=$(METAL_BOTTOM_LAYER)-$(METAL_TOP_LAYER) rounds=$(METAL_ROUNDS)
 METAL_TAPS := $(METAL_BUILD)/taps
 METAL_TAP_TIMING := $(METAL_TAPS)/taps.timing
 METAL_EDITS := $(METAL_PLAN)/edits.tcl
@@ -46,12 +55,18 @@ metal_layout = mkdir -p $(2) && $(4) METAL_DIR=$(abspath $(2)) THREADS=$(LAYOUT_
 .PHONY: metal-plan metal-route metal-final metal-gds metal-views
 
 metal-plan metal-route: $(METAL_ROUTE)
+
 metal-final: $(METAL_FINAL) $(METAL_BUILD)/final/final.gds $(METAL_BUILD)/final/vperm.odb
 metal-gds: $(METAL_BUILD)/final/final.gds
 
+$(METAL_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(METAL_SETTINGS_TEXT)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The base's timing at the nets that the change taps, on sign-off's
 # parasitics of the base top's last database at SS.
-$(METAL_TAP_TIMING): $(METAL_START) $(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_SLICE_LIBS) $(call content,$(TOP_SDC)) \
+$(METAL_TAP_TIMING): $(METAL_START) $(METAL_SETTINGS) $(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_SLICE_LIBS) $(call content,$(TOP_SDC)) \
 		$(call content,$(METAL_SETUP) flow/metal/plan.py flow/metal/taps.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	rm -rf $(METAL_TAPS)
@@ -64,14 +79,15 @@ $(METAL_TAP_TIMING): $(METAL_START) $(TOP_HOLD_CHECK_PARASITICS)/SS.spef $(TOP_S
 
 METAL_PLAN_TIMING := $(if $(filter timing,$(METAL_PLACEMENT)),--timing $(METAL_TAP_TIMING) $(METAL_MODEL_OPTIONS))
 
-$(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(TOP_SLICE_LEF) \
+$(METAL_ROUTE) $(METAL_PATCH) $(METAL_NETS) $(METAL_EDITS) &: $(METAL_START) $(TOP_SLICE_LEF) $(METAL_SETTINGS) \
+		$(if $(METAL_AVOID_START),$(call content,$(METAL_AVOID_START))) \
 		$(if $(filter timing,$(METAL_PLACEMENT)),$(METAL_TAP_TIMING) $(call content,flow/metal/timing_place.py)) \
 		$(call content,$(METAL_SETUP) flow/metal/plan.py flow/metal/avoid.py flow/metal/patch.tcl flow/metal/route.tcl)
 	$(if $(PNR),,$(error PNR is not set: include the tools' make file))
 	$(if $(filter timing greedy,$(METAL_PLACEMENT)),,$(error METAL_PLACEMENT is $(METAL_PLACEMENT), not timing or greedy))
 	rm -rf $(METAL_PLAN) $(dir $(METAL_PATCH)) $(dir $(METAL_ROUTE))
 	mkdir -p $(METAL_PLAN)
-	: > $(METAL_PLAN)/avoid.txt
+	$(if $(METAL_AVOID_START),cp $(METAL_AVOID_START) $(METAL_PLAN)/avoid.txt,: > $(METAL_PLAN)/avoid.txt)
 	for round in $$(seq 1 $(METAL_ROUNDS)); do \
 		start=; \
 		if [ -n "$(METAL_PLAN_TIMING)" ] && [ "$(METAL_REPAIR)" = yes ] && [ $$round -gt 1 ]; then \

@@ -10,7 +10,8 @@ wire spare cells into the design (eco/metal_rtl.patch gives the RTL).
     plan.py NETLIST.v DEF --taps NETS [--read tree|onehot]
 
 AVOID lists spare instances, one a line, that an earlier round could not
-route to; the plan takes none of them. With --taps the plan writes the
+route to, and lines that start with '#' as comments; the plan takes none
+of those spares. With --taps the plan writes the
 design nets that the change reads, one a line, for flow/metal/taps.tcl,
 and stops. With --timing, that script's report, the first places are
 improved by flow/metal/timing_place.py. --read chooses how the flags are
@@ -361,7 +362,7 @@ def main():
     avoid = set()
     if len(arguments) == 5:
         with open(arguments[4]) as handle:
-            avoid = {line.strip() for line in handle if line.strip()}
+            avoid = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
     functions = read_functions()
     instances = read_netlist(netlist)
     places = read_places(def_path)
