@@ -87,3 +87,5 @@ register_port_reset_clean,top_signoff,0.012,0.000,0.012,,0,3023
 register_port_reset_clean,metal_signoff,-0.623,-4.109,0.012,,0,3023
 register_port_reset_clean,final_slice_signoff,0.061,0.000,0.014,,0,3131
 register_port_reset_clean,final_top_signoff,0.018,0.000,0.008,,0,2934
+metal_change_new_base_c,metal_signoff,0.013,0.000,0.012,,0,3023
+metal_change_new_base_h,metal_signoff,-0.049,-0.049,0.012,,0,3023

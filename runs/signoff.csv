@@ -48,14 +48,14 @@ vperm_metal,core_area_um2,91994.8
 vperm_metal,die_area_um2,91994.8
 vperm_metal,excepted_endpoints,860
 vperm_metal,exceptions,10
-vperm_metal,hold_slack_ns,0.011757
+vperm_metal,hold_slack_ns,0.011882
 vperm_metal,max_delays_ns,1
 vperm_metal,period_ns,1.111
-vperm_metal,power_mw,694.096
-vperm_metal,setup_slack_ns,0.013181
+vperm_metal,power_mw,694.095
+vperm_metal,setup_slack_ns,-0.048905
 vperm_metal,synth_cells,12603
 vperm_metal,timed_endpoints,25142
-vperm_metal,wire_length_um,466023
+vperm_metal,wire_length_um,466277
 vperm_slice,bench_boundary_latency_cycles,8
 vperm_slice,bench_equal_length_bits_per_cycle,485
 vperm_slice,bench_latency_cycles,8

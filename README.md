@@ -33,22 +33,34 @@ top; the slices did not change. The targets check now judges the SLVT
 share and the top's outline on each level's last stage, and the interface
 states fourteen port behaviours more exactly.
 
-**Status.** `SIGNOFF_RECORD=1 make -j 4 signoff` on the content of commit
-`de9cf9e` wrote runs/signoff.csv (commit `4b1cb3d`). Then one `make -j 4
-signoff` in a clean checkout of commit `d3d7a71` (the same RTL, flow and
-record), with an empty build folder, built every layout again, each DEF
-byte for byte as in the recording run, in 99 minutes: `vperm_slice`,
-`vperm_slice_final`, `vperm` and `vperm_final` SIGNOFF PASS with the
-release bars, `vperm_metal` SIGNOFF OPEN on its two pending rows
-([runs/register_port_reset.rst](runs/register_port_reset.rst)). The own
-checks pass on the base and the final revision; on the metal change all
-but flat timing. The margins fell: the base top's setup at SS is +0.012 ns
-(flat +1.1 ps) against +0.055 ns in release 1.2, the final top's +0.018 ns
-(flat +8.1 ps), and the final revision's flat hold at FF +6.0 ps. The metal
-change, on the new base, misses setup at SS by 0.623 ns on 57 endpoints
-(release 1.2: 0.133 ns on 3) and the slew limit on 86 pins: its read mux
-and half its flag logic sit 50 to 115 um from their taps, and its taps
-load the register port's address nets.
+**Status.** One `make -j 4 signoff` on the content of commit `ee90ae9`,
+with an empty build folder, built every layout again and signed them off:
+`vperm_slice`, `vperm_slice_final`, `vperm` and `vperm_final` SIGNOFF PASS
+with the release bars against runs/signoff.csv (recorded on `de9cf9e`,
+commit `4b1cb3d`), and the own checks of both revisions pass. The margins
+are thin: the base top's setup at SS is +0.012 ns (flat +1.1 ps) against
++0.055 ns in release 1.2, the final top's +0.018 ns (flat +8.1 ps), and
+the final revision's flat hold at FF +6.0 ps.
+
+**The metal change on the new base.** The change reads the lost flags
+one-hot on the design's decoded address, so that no address bit is
+loaded, and a timing-driven placement puts its cells on the spares within
+125 um of the register block against a wire and gate model timed from
+sign-off's parasitics of the base, with spare buffers on tapped nets, and
+leaves out the seven spares of one cluster that routing cannot reach
+(doc/plan.rst, "How a metal change is made"). It misses setup at SS by
+0.049 ns on 1 endpoint and the slew limit on 17 pins at SS, none at TT or
+FF, within release 1.2's miss (0.133 ns on 3 endpoints; 17 pins at SS, 3
+at TT, 1 at FF): the spare rule left the change two clusters within
+60 um of the register block, so its read runs through clusters 88 to
+98 um away behind x1 spares. The attempts, the cause and the frozen
+check's figures are in
+[runs/metal_change_new_base.rst](runs/metal_change_new_base.rst).
+`SIGNOFF_RECORD=1 make -j 4 signoff-metal` after the run above, with the
+flow of commit `efb691e`, ended `vperm_metal` SIGNOFF
+OPEN on its two pending rows (28 passed; open: slack, electrical) and
+recorded its figures; its own checks pass but flat timing, which fails
+with the same miss (-49.6 ps).
 
 ## Release 1.2
 
@@ -141,11 +153,11 @@ changed the placement and the clock trees (runs/spare_cells.rst, "Where
 the hold cells went"). The margins are those of release 1.1 (8 ps hold
 uncertainty, the repair's 10 ps hold margin, 5% OCV).
 
-The metal change (`vperm_metal`, from the base top's last database)
-changes 114 nets and adds 6.80 mm (M2 0.09, M3 2.55, M4 4.16 mm) of wire on M2 to M4, with no cell
+In release 1.2 the metal change (`vperm_metal`, from the base top's last
+database) changed 114 nets and added 6.80 mm (M2 0.09, M3 2.55, M4 4.16 mm) of wire on M2 to M4, with no cell
 added, removed, moved or resized (sign-off's frozen check, which also
-holds M5 to M7 and V4 to V6 without exception). It takes 59 spare
-cells: 8 flops, 8 AOI21, 7 AO22, 13 NAND2 (3 of them OAI21 with an input tied), 10 NOR2 (4 of them OAI21), 5 inverters, 7 buffers and 1 OAI21, and bit 1 of the revision moves from its low tie to its high tie. The spares left in the south strip's clusters are
+holds M5 to M7 and V4 to V6 without exception). It took 59 spare
+cells: 8 flops, 8 AOI21, 7 AO22, 13 NAND2 (3 of them OAI21 with an input tied), 10 NOR2 (4 of them OAI21), 5 inverters, 7 buffers and 1 OAI21, and bit 1 of the revision moved from its low tie to its high tie. The spares left in the south strip's clusters were
 8 AO22, 8 AOI21, 2 buffers, 9 flops, 9 inverters, 5 NAND2, 8 NOR2 and 8 OAI21, in 7 clusters.
 
 ## Release 1.1
@@ -160,13 +172,16 @@ from a clean checkout.
 
 ## Targets and results
 
-Every figure below comes from the layouts of the register port mend
-(commit `4b1cb3d`, runs/register_port_reset.rst): sign-off's figures from
-the whole runs of `SIGNOFF_RECORD=1 make -j 4 signoff` (recorded in
+Every figure of the base and the final revision below comes from the
+layouts of the register port mend (commit `4b1cb3d`,
+runs/register_port_reset.rst): sign-off's figures from the whole runs of
+`SIGNOFF_RECORD=1 make -j 4 signoff` (recorded in
 [runs/signoff.csv](runs/signoff.csv)), the rest from the own checks that
-the same run made afterwards on the same layouts; the clean run on
-`d3d7a71` gave the same layouts and figures. "Metal" is the base changed
-in metal (`vperm_metal`); its slices are the base's.
+the same run made afterwards on the same layouts; the clean runs on
+`d3d7a71` and `ee90ae9` gave the same layouts and figures. "Metal" is the
+base changed in metal (`vperm_metal`); its slices are the base's, and its
+figures come from the recorded metal run above
+(runs/metal_change_new_base.rst).
 
 | Target (specification) | Base | Metal | Final | Source |
 |---|---|---|---|---|
@@ -176,8 +191,8 @@ in metal (`vperm_metal`); its slices are the base's.
 | Slice about 22,000 cells (specification's estimate; planned at about 16,000 with the drop) | 15,190 synthesized; 20,483 placed | the base's | 16,233 synthesized; 22,072 placed | sign-off, last netlists |
 | Top about 14,000 cells | 12,596 synthesized; 23,683 placed | 12,603 synthesized; 23,683 placed | 12,612 synthesized; 22,598 placed | sign-off, last netlists |
 | About 190,000 placed cells | 187,547 (8 slices and the top) | 187,547 | 199,174 | last netlists |
-| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.071 ns; top +0.012 ns; flat +1.1 ps | top -0.623 ns, flat -624.5 ps (open) | slice +0.061 ns; top +0.018 ns; flat +8.1 ps | sign-off; flat timing |
-| Hold at SS and FF, 8 ps | slice +0.014 ns; top +0.012 ns; flat +11.7 ps at FF | top +0.012 ns; flat +11.7 ps at FF | slice +0.014 ns; top +0.008 ns; flat +6.0 ps at FF | sign-off; flat timing |
+| Setup at SS, 1.111 ns, 35 ps, 5% OCV | slice +0.071 ns; top +0.012 ns; flat +1.1 ps | top -0.049 ns on 1 endpoint, flat -49.6 ps (open) | slice +0.061 ns; top +0.018 ns; flat +8.1 ps | sign-off; flat timing |
+| Hold at SS and FF, 8 ps | slice +0.014 ns; top +0.012 ns; flat +11.7 ps at FF | top +0.012 ns; flat +11.8 ps at FF | slice +0.014 ns; top +0.008 ns; flat +6.0 ps at FF | sign-off; flat timing |
 | Slice utilization, 51% (base) and about 55% (final), synthesized | 2231 um2 synthesized in 4392 um2, 0.508 | the base's | 2392 um2 synthesized in 4392 um2, 0.545 | `make targets`, `make final-targets` |
 | Slice near square, M1 to M6 | 97.848 x 83.160 um (1.18) | the base's | the same outline | `make targets`, sign-off routing |
 | Top about 2:1, west to east, M1 to M7 | 439.074 x 209.520 um (2.10) | the same | the same outline | `make targets`, sign-off routing |
@@ -240,7 +255,9 @@ Closed:
 * The register port in reset: the front end's mend, both tops laid out
   again with it and signed off, the metal change made again on the new
   base, and the targets check on each level's last stage
-  (runs/register_port_reset.rst).
+  (runs/register_port_reset.rst); the metal change brought back within
+  release 1.2's miss on the new base, and what the frozen check's
+  `cells_added` and `cells_removed` count (runs/metal_change_new_base.rst).
 * Release 1.2's spare cells and revision bits in both revisions, with the
   spare rule in the floorplan and frame checks and the ties counted in the
   routed layouts (runs/spare_cells.rst), the top's hold stage
@@ -254,17 +271,18 @@ Closed:
 
 Open:
 
-* The metal change (`vperm_metal`) misses setup at SS by 0.623 ns on 57
-  endpoints (0.075 ns on 1 at TT) and the slew limit on 86 pins at SS, 15
-  at TT and 5 at FF, all in [signoff/pending](signoff/pending);
-  `make metal-flat-timing` fails with the same miss (-624.5 ps). On
-  release 1.2's base it missed by 0.133 ns on 3 endpoints after four
-  placements of the change (runs/metal_change.rst); on the base laid out
-  again with the register port mend, its read mux and half its flag logic
-  sit 50 to 115 um from their taps and its taps load the address nets
-  (runs/register_port_reset.rst). The cause is the spare rule's density in
-  the register port, which the rule, set before the change, is not moved
-  for; no further placement of the change was tried on the new base.
+* The metal change (`vperm_metal`) misses setup at SS by 0.049 ns on 1
+  endpoint (`hold_address[2]` into `read_hold[16]`, a 1.0 ns
+  `set_max_delay` path from `cfg_clk`) and the slew limit of 0.32 ns on 17
+  pins at SS, none at TT or FF, both in [signoff/pending](signoff/pending);
+  `make metal-flat-timing` fails with the same miss (-49.6 ps). The
+  change's read and part of its flag logic sit in clusters 88 to 118 um
+  from the register block, behind x1 spares, because the spare rule, set
+  before the change and not moved for it, left two clusters within 60 um
+  and routing reaches only part of one of them. This is within release
+  1.2's miss (0.133 ns on 3 endpoints; 17 pins at SS, 3 at TT, 1 at FF);
+  eight attempts on the new base are in runs/metal_change_new_base.rst,
+  one of which meets setup and hold but misses the slew limit on 78 pins.
 * The spares cost hold cells beyond their own: 9,390 in the base unit and
   12,192 in the final unit on the current layouts (9,871 and 12,610 in
   release 1.2), against 6,871 and 7,989 in release 1.1. They follow the
@@ -336,9 +354,13 @@ pictures, and `make model` runs the protocol models (outside CI; it needs
 the Murphi model checker from the Debian package `rumur`). The top's last
 stage is a hold stage after its ECO (`build/vperm/hold/`), which `make
 top-eco` runs and judges (`check.txt`) before it copies the stage's DEF and
-GDS to the final folder. The metal change (`flow/metal.mk`) plans spare
-cells into the change, applies the edits, routes the changed nets on M2 to
-M4 with every other wire held, splices their wiring into the patched DEF
+GDS to the final folder. The metal change (`flow/metal.mk`) times the
+design nets that the change taps on sign-off's parasitics of the base,
+plans spare cells into the change and places them by a timing-driven
+placement on the spares within 125 um, leaving out from the first round
+the spares that earlier routing could not reach
+(`flow/metal/avoid_start.txt`), applies the edits, routes the
+changed nets on M2 to M4 with every other wire held, splices their wiring into the patched DEF
 and streams the GDS; a routing round that leaves violations is planned
 again without the spares nearest them. A stage reruns when the content of
 its scripts, constraints or RTL changes, not their dates; the slice
